@@ -87,3 +87,8 @@ output_pct = [0, 30]
 [[goal]]
 figure = "bench_updates_per_bank_cycle"
 min = 0.65
+
+# outline frozen with the RTL: die 278.10 x 140.40 um from 63% starting utilization at five banks
+[[goal]]
+figure = "die_area_um2"
+max = 39046
