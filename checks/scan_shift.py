@@ -22,6 +22,9 @@ parser.add_argument("--work", default="build/checks/scan")
 parser.add_argument("--models", nargs="+", default=[], help="cell and macro models")
 parser.add_argument("--simulate", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
 parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+parser.add_argument("--core-ns", type=float, default=0.709, help="core clock period of the capture cycle")
+parser.add_argument("--no-idle-cycle", action="store_true",
+                    help="leave out the idle core cycle on either side of the capture edge, which must fail")
 args = parser.parse_args()
 
 
@@ -106,14 +109,21 @@ with open(bench, "w") as source:
   localparam int SHIFTS = {shifts};
   localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};
   localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inverting))}}};
+  localparam real CORE_NS = {args.core_ns};
+  localparam int IDLE_CYCLES = {0 if args.no_idle_cycle else 1};
+  localparam real DRIVE_NS = 0.03;
 
   logic clk = 1'b0;
+  logic scan_en;
   logic [CHAINS-1:0] scan_in;
   wire [CHAINS-1:0] scan_out;
-  logic [CHAINS-1:0] pattern [SHIFTS];
+  logic [CHAINS-1:0] pattern [2][SHIFTS];
   logic [31:0] state = 32'h1234_5678;
-  int errors = 0;
-  int checked = 0;
+  int errors [2] = '{{0, 0}};
+  int checked [2] = '{{0, 0}};
+  realtime enable_changed = 0.0;
+  int enable_errors = 0;
+  int edges = 0;
 
   facc dut (
     .clk_core(clk), .rst_core_n(1'b1), .clk_fabric(clk), .rst_fabric_n(1'b1),
@@ -126,42 +136,88 @@ with open(bench, "w") as source:
     .ahb_hsel(1'b0), .ahb_haddr('0), .ahb_htrans('0), .ahb_hwrite(1'b0), .ahb_hsize('0),
     .ahb_hburst('0), .ahb_hprot('0), .ahb_hwdata('0), .ahb_hready(1'b1),
     .ahb_hrdata(), .ahb_hreadyout(), .ahb_hresp(),
-    .test_mode(1'b1), .test_scan_en(1'b1), .test_scan_in(scan_in), .test_scan_out(scan_out),
+    .test_mode(1'b1), .test_scan_en(scan_en), .test_scan_in(scan_in), .test_scan_out(scan_out),
     .test_bist_start(1'b0), .test_bist_done(), .test_bist_fail()
   );
 
-  // both clocks at the 10 ns shift period
-  always #5 clk = ~clk;
+  // The scan enable has a two-cycle path, so no clock edge may come within one core
+  // period of an enable change, which the tester makes just after an edge.
+  always @(scan_en) enable_changed = $realtime;
 
-  initial begin
-    for (int shift = 0; shift < SHIFTS; shift++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        state = state ^ (state << 13);
-        state = state ^ (state >> 17);
-        state = state ^ (state << 5);
-        pattern[shift][chain] = state[7];
-      end
+  always @(posedge clk) begin
+    edges++;
+    if ($realtime - enable_changed < CORE_NS) begin
+      if (enable_errors < 20)
+        $display("test_scan_en changed %0.3f ns before the clock edge at %0.3f ns", $realtime - enable_changed,
+                 $realtime);
+      enable_errors++;
     end
-    scan_in = pattern[0];
+  end
+
+  // one pass at the 10 ns shift period, checked once each chain has filled
+  task automatic shift_pass(input int pass);
     for (int shift = 1; shift <= SHIFTS; shift++) begin
-      @(posedge clk);
+      clk = 1'b1;
       #2;
       if (shift < SHIFTS)
-        scan_in = pattern[shift];
-      #6;
+        scan_in = pattern[pass][shift];
+      #3;
+      clk = 1'b0;
+      #3;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (shift >= LENGTH[chain]) begin
-          checked++;
-          if (scan_out[chain] !== (pattern[shift - LENGTH[chain]][chain] ^ INVERT[chain])) begin
-            if (errors < 20)
-              $display("chain %0d shift %0d: out %b, expected %b", chain, shift, scan_out[chain],
-                       pattern[shift - LENGTH[chain]][chain] ^ INVERT[chain]);
-            errors++;
+          checked[pass]++;
+          if (scan_out[chain] !== (pattern[pass][shift - LENGTH[chain]][chain] ^ INVERT[chain])) begin
+            if (errors[pass] < 20)
+              $display("pass %0d chain %0d shift %0d: out %b, expected %b", pass, chain, shift, scan_out[chain],
+                       pattern[pass][shift - LENGTH[chain]][chain] ^ INVERT[chain]);
+            errors[pass]++;
           end
         end
       end
+      #2;
     end
-    $display("SCAN RESULT %0d errors in %0d bits checked over %0d shifts", errors, checked, SHIFTS);
+  endtask
+
+  // edge at the core clock's high time, with the enable changed just after it
+  task automatic core_edge(input logic enable, input logic [CHAINS-1:0] first_in);
+    clk = 1'b1;
+    #(DRIVE_NS);
+    scan_en = enable;
+    scan_in = first_in;
+    #(CORE_NS / 2.0 - DRIVE_NS);
+    clk = 1'b0;
+    #(CORE_NS / 2.0 + IDLE_CYCLES * CORE_NS);
+  endtask
+
+  initial begin
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int shift = 0; shift < SHIFTS; shift++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          state = state ^ (state << 13);
+          state = state ^ (state >> 17);
+          state = state ^ (state << 5);
+          pattern[pass][shift][chain] = state[7];
+        end
+      end
+    end
+
+    // load
+    scan_en = 1'b1;
+    scan_in = pattern[0][0];
+    #5;
+    shift_pass(0);
+
+    // last load edge, idle cycle, capture edge, idle cycle
+    core_edge(1'b0, scan_in);
+    core_edge(1'b1, pattern[1][0]);
+
+    // unload, with a second pattern shifted in behind the captured state
+    shift_pass(1);
+
+    $display("SCAN RESULT %0d errors in %0d bits checked over %0d shifts", errors[0], checked[0], SHIFTS);
+    $display("SCAN UNLOAD %0d errors in %0d bits checked over %0d shifts", errors[1], checked[1], SHIFTS);
+    $display("SCAN ENABLE %0d of %0d clock edges within one core period of an enable change", enable_errors, edges);
     $finish;
   end
 endmodule
@@ -176,13 +232,25 @@ except subprocess.TimeoutExpired:
     fail(f"the simulation ran past {args.timeout} s, see {log_path}")
 except OSError as error:
     fail(f"cannot start the simulator: {error}")
-with open(log_path) as log:
-    result = re.findall(r"^SCAN RESULT (\d+) errors in (\d+) bits", log.read(), re.M)
+with open(log_path) as log_file:
+    log = log_file.read()
+result = re.findall(r"^SCAN RESULT (\d+) errors in (\d+) bits", log, re.M)
 if run.returncode != 0 or len(result) != 1:
     fail(f"the simulation ended with code {run.returncode} and no result, see {log_path}")
 errors, checked = map(int, result[0])
 expected = sum(shifts - length + 1 for length in lengths)
 if errors or checked != expected:
     fail(f"{errors} of {checked} shifted bits wrong over {args.chains} chains, see {log_path}")
+unload = re.findall(r"^SCAN UNLOAD (\d+) errors in (\d+) bits", log, re.M)
+enable = re.findall(r"^SCAN ENABLE (\d+) of (\d+) clock edges", log, re.M)
+if len(unload) != 1 or len(enable) != 1:
+    fail(f"the simulation gave no result of the capture cycle, see {log_path}")
+unload_errors, unload_checked = map(int, unload[0])
+early_edges, edges = map(int, enable[0])
+if early_edges:
+    fail(f"{early_edges} clock edges came within {args.core_ns} ns of a change of test_scan_en, see {log_path}")
+if unload_errors or unload_checked != expected:
+    fail(f"{unload_errors} of {unload_checked} bits wrong when shifting after the capture, see {log_path}")
 print(f"scan shift: PASS {args.chains} chains, {stitched} flops, {checked} shifted bits arrived after "
-      f"their chain's length ({min(lengths)} to {max(lengths)})")
+      f"their chain's length ({min(lengths)} to {max(lengths)}), and again after a capture edge; "
+      f"no clock edge of {edges} came within {args.core_ns} ns of a change of test_scan_en")

@@ -78,11 +78,26 @@ Test
 
 ``test_mode`` must be static: low in functional use and high for scan, where it
 bypasses the reset synchronizers so the reset pins act directly. The 32 chains
-each lie in one clock domain, chain 31 in the fabric domain. Scan shift runs at
-10 ns on both clock pins. The tester leaves one idle ``clk_core`` cycle between
-the last shift edge and the capture edge, because ``test_scan_en`` is timed over
-two core periods. Chain lengths and the polarity at each output are in the flow's
-scan report.
+each lie in one clock domain, chain 31 in the fabric domain. Chain lengths and the
+polarity at each output are in the flow's scan report.
+
+A scan test runs as follows, with ``test_mode`` high throughout.
+
+1. Load: ``test_scan_en`` is high and both clock pins shift at 10 ns.
+2. After the last shift edge the tester lowers ``test_scan_en`` and leaves one
+   ``clk_core`` period with no clock edge.
+3. One capture edge follows, at the core period or slower.
+4. The tester raises ``test_scan_en`` after the capture edge and again leaves one
+   idle period before the first unload edge.
+5. Unload: the chains shift out at 10 ns while the next pattern shifts in.
+
+Every change of ``test_scan_en`` therefore comes at least two core periods before the
+edge that first samples it, which is what the constraints assume (a two-cycle path
+from ``test_scan_en`` in the functional and capture modes). The project's scan
+simulation drives this sequence on the final netlist and fails on any clock edge
+within one core period of an enable change. In functional use ``test_scan_en`` and
+``test_mode`` must be held low, and the testbench fails any functional run in which
+either pin is high.
 
 MBIST is started by ``test_bist_start`` (asynchronous, rising edge) or by
 ``COMMAND.BIST_START``, only while the block is quiet. After a reset the pair and

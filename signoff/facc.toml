@@ -37,6 +37,15 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# The idle and quarter runs again, with a check bound to each bank's root clock gate
+# that it is closed while the bank has nothing to do. It stays out of the main bench,
+# which runs on netlists too and must not reach inside the design.
+[[extra_bench]]
+top = "facc_tb"
+files = ["model/fakeregfile_128x64.sv", "model/facc_model.sv", "tb/facc_ahb_pkg.sv", "tb/facc_stimulus.sv", "tb/facc_tb.sv", "tb/facc_root_gate_check.sv"]
+plusargs = ["+test=idle", "+test=quarter"]
+timescale = "1ns/1ps"
+
 [power]
 mode = "func"
 workload = "test=sustained"

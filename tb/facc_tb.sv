@@ -13,6 +13,7 @@ module facc_tb;
   localparam int MODE_BANK = 3;
   localparam int MODE_DROPPED = 4;
   localparam int MODE_ROW_ZERO = 5;
+  localparam int MODE_FENCE = 6;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -128,6 +129,9 @@ module facc_tb;
   int pair_mode;
   int import_mode;
   int focus_bank;
+  int stream_port;
+  bit stream_on;
+  bit crowd_on;
   int quarter_port;
   int drain_ready_mode;
   int drain_stretch;
@@ -136,6 +140,8 @@ module facc_tb;
   longint halves_accepted;
   longint imports_accepted;
   longint bank_updates [8];
+  longint bank_update_cycle [8];
+  longint drain_end_cycle;
   longint flood_updates;
   longint flood_cycle;
   longint atoms_taken;
@@ -223,8 +229,23 @@ module facc_tb;
   endfunction
 
   function automatic void count_update(input int slot);
-    if (slot < 128 * num_banks)
+    if (slot < 128 * num_banks) begin
       bank_updates[slot / 128]++;
+      bank_update_cycle[slot / 128] = core_cycle;
+    end
+  endfunction
+
+  // A bank has nothing to do once every update accepted for it has been written and
+  // no drain or memory clear is running, and its root clock gate must then be closed.
+  // Twice the twelve cycles from acceptance to the write allow for queueing at quarter load.
+  function automatic bit bank_idle(input int bank);
+    if (!checks_on || finished || (test_name != "idle" && test_name != "quarter"))
+      return 1'b0;
+    if (rst_core_n !== 1'b1 || core_cycle < core_release_cycle + 200)
+      return 1'b0;
+    if (drains_pending != 0 || core_cycle < drain_end_cycle + 24)
+      return 1'b0;
+    return core_cycle >= bank_update_cycle[bank] + 24;
   endfunction
 
   // core monitor
@@ -293,6 +314,7 @@ module facc_tb;
       if (drain_index == 128 * num_banks) begin
         drain_index = 0;
         drains_pending--;
+        drain_end_cycle = core_cycle;
         drains_done++;
         model.close_window();
       end
@@ -334,6 +356,15 @@ module facc_tb;
             pair_queue[port].push_back(port % 2 == 0 ? stimulus.random_pair(slot_a, slot_b) : stimulus.random_pair(slot_b, slot_a));
           end
         end
+        MODE_FENCE: begin
+          if (port == stream_port) begin
+            if (stream_on && pair_queue[port].size() == 0 && pair_ready[port])
+              pair_queue[port].push_back(stimulus.random_pair(128 * focus_bank, 128 * focus_bank));
+          end else if (crowd_on && pair_queue[port].size() == 0 && pair_ready[port]) begin
+            slot_a = 128 * focus_bank + int'($urandom_range(64, 127));
+            pair_queue[port].push_back(stimulus.random_pair(slot_a, stimulus.dropped_slot()));
+          end
+        end
         MODE_DROPPED: begin
           if (port == 3) begin
             if (pair_queue[port].size() < 2)
@@ -363,6 +394,10 @@ module facc_tb;
       MODE_ROW_ZERO: begin
         if (import_queue.size() == 0 && import_ready)
           import_queue.push_back(stimulus.random_import(128 * focus_bank));
+      end
+      MODE_FENCE: begin
+        if (crowd_on && import_queue.size() == 0 && import_ready)
+          import_queue.push_back(stimulus.random_import(128 * focus_bank + int'($urandom_range(64, 127))));
       end
       default: begin
       end
@@ -1098,6 +1133,47 @@ module facc_tb;
     check_counters("after the directed cases");
   endtask
 
+  // A missing fence count shows only when its source is the last one still queued
+  // at the drain's first read. One port streams to row 0, which is read first, while
+  // the other sources crowd rows 64 and up, pause while the command crosses and crowd
+  // again after the snapshot. The crossing's phase moves the snapshot by a cycle or
+  // two, so each case runs with two resume points.
+  task automatic last_source_drain(input int port, input int bank, input int resume);
+    int target;
+
+    focus_bank = bank;
+    stream_port = port;
+    stream_on = 1'b1;
+    crowd_on = 1'b1;
+    pair_mode = MODE_FENCE;
+    import_mode = MODE_FENCE;
+    core_cycles(40);
+
+    @(posedge clk_fabric);
+    crowd_on = 1'b0;
+    fabric_cycles(2);
+    target = drains_done + 1;
+    fork
+      reg_write(ADDR_COMMAND, 32'd1);
+      begin
+        @(ahb_taken);
+        stream_on = 1'b0;
+        model.open_window();
+        drains_pending++;
+        @(posedge clk_fabric);
+        core_cycles(resume);
+        crowd_on = 1'b1;
+        core_cycles(60);
+        crowd_on = 1'b0;
+      end
+    join
+
+    wait_drains(target);
+    pair_mode = MODE_OFF;
+    import_mode = MODE_OFF;
+    wait_sources_empty(100);
+  endtask
+
   // drain port
   task automatic run_drain();
     int target;
@@ -1149,6 +1225,15 @@ module facc_tb;
     reg_read(ADDR_DRAIN_COUNT, data);
     if (data !== model.drain_count)
       fail($sformatf("DRAIN_COUNT %0d, expected %0d", data, model.drain_count));
+
+    // each pair port last at each bank
+    drain_ready_mode = READY_HIGH;
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < num_banks; bank++)
+        for (int resume = 4; resume <= 6; resume += 2)
+          last_source_drain(port, bank, resume);
+    full_drain();
+    check_balance("after the drains with one source last");
   endtask
 
   // register slave
@@ -1814,6 +1899,18 @@ module facc_tb;
     $display("INFO BIST from the pin took %0d core cycles", cycles);
     check_bist_result("BIST from the pin");
 
+    // a run starts on the rising edge, so a pin held high until done starts one
+    mark_bist();
+    @(posedge clk_core);
+    #(0.17);
+    test_bist_start = 1'b1;
+    wait_bist_done(cycles);
+    test_bist_start = 1'b0;
+    core_cycles(200);
+    if (bist_done_rises != bist_rises_mark + 1)
+      fail($sformatf("a held pin gave %0d runs", bist_done_rises - bist_rises_mark));
+    check_bist_result("BIST from a held pin");
+
     // the ports reopen with PORT_EN
     write_ctrl(1'b1);
     wait_config();
@@ -1825,6 +1922,13 @@ module facc_tb;
     full_drain();
     check_balance("after BIST");
   endtask
+
+  // The scan enable has a two-cycle path in the functional and capture modes, which
+  // holds only while both test pins stay static and low in functional use.
+  always @(posedge clk_core) begin
+    if (checks_on && (test_mode !== 1'b0 || test_scan_en !== 1'b0))
+      fail($sformatf("test_mode %b test_scan_en %b in functional use", test_mode, test_scan_en));
+  end
 
   // watchdog
   initial begin
@@ -1873,8 +1977,11 @@ module facc_tb;
     drain_hold = 1'b0;
     for (int port = 0; port < 4; port++)
       pairs_accepted[port] = 0;
-    for (int bank = 0; bank < 8; bank++)
+    for (int bank = 0; bank < 8; bank++) begin
       bank_updates[bank] = 0;
+      bank_update_cycle[bank] = 0;
+    end
+    drain_end_cycle = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
     fault_run = $test$plusargs("sram_fault=");
