@@ -61,6 +61,10 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 5
 
+# routed repair
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -1,19 +1,18 @@
+# routed parasitics
+# the route stage extracts after writing its database, and one rule set serves both corners
 set previous_stage route
 set corners {SS FF}
 set clock_tree_built 1
+set parasitics_stage route
 source flow/setup.tcl
-
-# routed parasitics
-# the route stage extracts after writing its database, and one rule set serves both corners
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route/$design.spef
-}
 
 set reports $build_dir/eco
 report_worst_slack -max > $reports/before.txt
 report_worst_slack -min >> $reports/before.txt
 report_tns >> $reports/before.txt
 
+# only new and resized cells move in legalization, and the wires of every net whose pins
+# changed or moved are routed again
 proc cell_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
@@ -22,61 +21,187 @@ proc cell_state {block} {
     return $state
 }
 
+proc route_changes {block before reports layers} {
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend kept $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+    lassign [split $layers -] bottom top
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    if {![llength [info procs close_route]]} {
+        return
+    }
+    set remaining [close_route $bottom $top]
+
+    # the nets at markers that are left are routed anew
+    for {set attempt 0} {$remaining > 0 && $attempt < 2} {incr attempt} {
+        detailed_route -output_drc $reports/drc_left.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set report [open $reports/drc_left.rpt]
+        set marked [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+        close $report
+        if {![llength $marked]} {
+            set remaining [close_route $bottom $top]
+            continue
+        }
+        global_route -start_incremental
+        foreach entry $marked {
+            set net [$block findNet [string map {\\ ""} [string range $entry 4 end]]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: [llength $marked] nets at markers routed anew"
+        global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+        detailed_route -output_drc $reports/drc_left.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set remaining [close_route $bottom $top]
+    }
+}
+
+proc annotate {reports corners rules design} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $reports/$design.spef
+    foreach corner $corners {
+        read_spef -corner $corner $reports/$design.spef
+    }
+}
+
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
 # repair on the routed wires
+# a margin on slew and load leaves room for the longer routes that the router can give
+# the new buffers' nets
 set block [ord::get_db_block]
 remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# hold buffers on late paths
+# the import inputs need hold delay at the fast corner and lose it again as setup at the
+# slow one. An SLVT buffer's delay grows 1.63 times from the fast to the slow corner at
+# light load, an RVT one's 1.90 times, so on every path that misses setup the hold buffers
+# are taken out and put back from SLVT buffers alone.
+set late_buffers [dict create]
+set late_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
+foreach end $late_ends {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [get_property $pin instance]
+        if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]} {
+            dict set late_buffers [get_full_name $inst] 1
+        }
+    }
+}
+puts "eco: [llength $late_ends] endpoints under the setup margin, [dict size $late_buffers] hold buffers on them"
+if {[dict size $late_buffers] > 0} {
+    remove_buffers [get_cells [dict keys $late_buffers]]
+    set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+    set_dont_use $slower_buffers
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use $slower_buffers
+}
 repair_timing -setup -setup_margin $setup_margin
+route_changes $block $before $reports $signal_layers
 
-# only new and resized cells move in legalization
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend kept $inst
+# limits on the new wires
+# a net that the router takes round a crowded spot can still end over the slew limit, so
+# the drivers are repaired again on the extracted wires
+annotate $reports $corners $rcx_rules $design
+set violations [limit_violations]
+puts "eco: $violations slew, load or fanout violations after routing"
+if {$violations > 0} {
+    set before [cell_state $block]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -hold -hold_margin $hold_margin
+    route_changes $block $before $reports $signal_layers
+    annotate $reports $corners $rcx_rules $design
+    puts "eco: [limit_violations] slew, load or fanout violations after the second round"
+}
+
+# drivers left over a limit
+# the repair times the new wires by their global routes, and a detailed route that runs
+# longer can leave a load pin a few percent over the slew limit. Such a net's buffer or
+# inverter is sized up twice in place, and its wires are routed again. A larger buffer
+# loads the net before it, so this is repeated up to three times.
+set stronger {BUFx2 BUFx4 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx10 BUFx8 BUFx12
+              INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8}
+for {set pass 0} {$pass < 3} {incr pass} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set sized {}
+    foreach {-> name pin} [regexp -all -inline -line {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} continue
+        foreach iterm [list [$inst findITerm $pin]] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [$driver getInst]
+                if {[lsearch -exact $sized [$cell getName]] >= 0} continue
+                if {![regexp {^((?:BUF|INV)x[0-9]+f?)(_ASAP7_75t_\S+)$} [[$cell getMaster] getName] -> size kind]} continue
+                if {![dict exists $stronger $size]} continue
+                set master [[ord::get_db] findMaster [dict get $stronger $size]$kind]
+                if {$master ne "NULL"} {
+                    $cell swapMaster $master
+                    lappend sized [$cell getName]
+                }
+            }
         }
     }
-}
-detailed_placement
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
-}
-
-# wires of every net whose pins changed or moved are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
+    if {![llength $sized]} {
+        break
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "eco: [llength $sized] drivers sized up on nets over a limit"
+    set before [cell_state $block]
+    foreach name $sized {
+        dict set before $name [list {} {} {}]
     }
+    global_route -start_incremental
+    route_changes $block $before $reports $signal_layers
+    annotate $reports $corners $rcx_rules $design
+    puts "eco: [limit_violations] slew, load or fanout violations after sizing"
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-detailed_route \
-    -output_drc $reports/drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
-if {[llength [info procs close_route]]} {
-    close_route [lindex [split $signal_layers -] 0] [lindex [split $signal_layers -] 1]
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+report_worst_slack -max > $reports/after.txt
+report_worst_slack -min >> $reports/after.txt
 
 # fill
 filler_placement $fill_cells

@@ -1,6 +1,7 @@
 set previous_stage eco
 set corners {SS FF}
 set clock_tree_built 1
+set parasitics_stage eco
 source flow/setup.tcl
 
 # layout views

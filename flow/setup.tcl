@@ -33,12 +33,25 @@ if {[info exists previous_stage]} {
     link_design $design
 }
 
-# constraints
-read_sdc $sdc_file
-
-# parasitics estimates
+# parasitics
+# once the wires are extracted, the port budgets take their reference register from
+# clock arrivals on those wires, so they are read ahead of the constraints, as sign-off
+# reads them
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists parasitics_stage]} {
+    set parasitics_file $build_dir/$parasitics_stage/$design.spef
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $parasitics_file
+        }
+    } else {
+        read_spef $parasitics_file
+    }
+}
+
+# constraints
+read_sdc $sdc_file
 
 set_dont_use $dont_use_cells
 
