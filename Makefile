@@ -112,7 +112,8 @@ $(BUILD)/final/$(DESIGN)_pin_order.txt: doc/interface.rst scripts/pin_order.py
 
 # layout picture
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture_log.txt 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final/$(DESIGN)_full.png openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture_log.txt 2>&1
+	convert $(BUILD)/final/$(DESIGN)_full.png -resize 800x $@
 
 # gds merge, with the platform's KLayout scripts where they lie
 # the fakeregfile macros have no layout, so their cells may stay empty.
@@ -155,6 +156,13 @@ check:
 	THREADS=$(THREADS) scripts/check.sh
 
 # every level from a clean checkout, the whole sign-off and the own checks
+# a run that moves the main figures is made with SIGNOFF_ARGS=--record, and its row of
+# runs/signoff.csv is committed
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+# the own checks read the same final netlist and run beside the sign-off command
 signoff: final views macro-lib
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
-	$(MAKE) checks
+	{ $(MAKE) checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	wait; cat $(BUILD)/checks_log.txt; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/checks_status.txt)" = 0 ]

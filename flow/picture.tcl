@@ -6,12 +6,15 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# macros, cells and the lower signal layers, without the supply mesh and upper layers
-# that cover the whole block; the display controls act only in the gui, so they are
-# given to save_image
-set hidden {Nets/Power Nets/Ground Layers/M6 Layers/V6 Layers/M7 Layers/V7 Layers/M8 Layers/V8 Layers/M9}
+# floorplan and placement
+# macros, bank channels and standard cells, with every net and every layer above M1
+# hidden; the display controls act only in the gui, so they are given to save_image
+set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock}
+foreach layer {V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    lappend hidden Layers/$layer
+}
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE_PNG)
+save_image -width 1800 {*}$options $::env(PICTURE_PNG)

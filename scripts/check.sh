@@ -6,6 +6,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+# the function checks share the cores with the flow, the layout checks have them all
+function_jobs="${FUNCTION_JOBS:-4}"
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -13,11 +15,20 @@ failed=0
 listed=0
 failures=()
 
-step() {
+# a step leaves its log and its exit status in the output folder
+run_step() {
     local name="$1"
     shift
-    echo "== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
+    local started=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    echo $? > "$out/$name.status"
+    echo $((SECONDS - started)) > "$out/$name.seconds"
+}
+
+judge_step() {
+    local name="$1"
+    echo "== $name ($(cat "$out/$name.seconds" 2>/dev/null || echo '?') s)"
+    if [ "$(cat "$out/$name.status" 2>/dev/null)" = "0" ]; then
         echo "PASS $name"
         passed=$((passed + 1))
     elif grep -q "^$name[[:space:]]" signoff/pending; then
@@ -34,26 +45,46 @@ step() {
     fi
 }
 
+step() {
+    run_step "$@"
+    judge_step "$1"
+}
+
 # a signoff verdict line is required, and only PASS, OPEN or PARTIAL is taken
 signoff_step() {
     local folder="$1"
-    shift
-    signoff run signoff/facc.toml --out "$out/$folder" "$@" | tee "$out/$folder.txt"
+    local jobs="$2"
+    shift 2
+    signoff run signoff/facc.toml --out "$out/$folder" -j "$jobs" "$@" | tee "$out/$folder.txt"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.txt"
 }
 
-step function signoff_step function --only lock,design,bench,coverage,mutants
+# the function checks need no layout, so they run beside the flow
+rm -f "$out"/*.status
+run_step function signoff_step function "$function_jobs" --only lock,design,bench,coverage,mutants &
+function_job=$!
 step flow make THREADS="$threads" route final macro-lib
-step early signoff_step early --early build/facc/place/facc.def
-step layout signoff_step layout --only placement,macros,grid,routing,slack
-step equivalence make THREADS="$threads" equivalence
-step floorplan make floorplan-check
+wait "$function_job"
+judge_step function
+
+# the layout's checks, equivalence and the floorplan rules read the same layout
+run_step early signoff_step early 2 --early build/facc/place/facc.def &
+early_job=$!
+run_step equivalence make THREADS=2 equivalence &
+equivalence_job=$!
+run_step floorplan make floorplan-check &
+floorplan_job=$!
+run_step layout signoff_step layout "$threads" --only placement,macros,grid,routing,slack
+wait "$early_job" "$equivalence_job" "$floorplan_job"
+for name in early layout equivalence floorplan; do
+    judge_step "$name"
+done
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
 echo "listed misses: $listed"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
