@@ -954,3 +954,34 @@ Later changes to the RTL need a reason from a report, a review or a failing test
        synchronizer even with ``test_mode`` held at 0
 
 The outline is unchanged by it.
+
+Mutants left alive
+------------------
+
+The sign-off mutation check plants single faults in the RTL and runs the testbench on
+each. The mutants that the testbench once left alive are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+     - outcome
+   * - 6, ``facc_sync`` first stage of the BIST pin synchronizer inverted
+     - a run starts on the falling edge of ``test_bist_start`` instead of the rising edge, which
+       the interface specification forbids
+     - caught by ``test=bist`` since the pin is also held high until ``test_bist_done`` rises
+   * - 21, a bank's root clock gate enable held on
+     - power only, since the gated registers hold their values through their own enables
+     - caught by the idle and quarter runs of the extra bench, which require each bank's root
+       gate to be closed while the bank has nothing to do
+   * - 108, ``facc_mbist`` checkerboard flag of the read pipeline loaded in the cycles without a
+       read
+     - none. The flag changes only when the engine leaves idle or starts a new background, and
+       the first element of each background writes all 128 rows without reading, so the delayed
+       flag equals the correct one in every read cycle
+     - equivalent, left alive
+   * - 110, one fence count left out of ``fence_done``
+     - a drain can start reading while an update from that source to a row read first is still
+       queued, and the update then falls in the next drain
+     - caught by ``test=drain`` since each pair port is made the last source at each bank
