@@ -65,7 +65,12 @@ proc route_changes {block before reports layers} {
     }
     set remaining [close_route $bottom $top]
 
-    # the nets at markers that are left are routed anew
+    # the router goes on from its own wires first, and the nets at markers that are
+    # still left are then routed anew
+    for {set attempt 0} {$remaining > 0 && $attempt < 2} {incr attempt} {
+        detailed_route -output_drc $reports/drc_left.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set remaining [close_route $bottom $top]
+    }
     for {set attempt 0} {$remaining > 0 && $attempt < 2} {incr attempt} {
         detailed_route -output_drc $reports/drc_left.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
         set report [open $reports/drc_left.rpt]
@@ -115,11 +120,14 @@ repair_timing -hold -hold_margin $hold_margin
 # hold buffers on late paths
 # the import inputs need hold delay at the fast corner and lose it again as setup at the
 # slow one. An SLVT buffer's delay grows 1.63 times from the fast to the slow corner at
-# light load, an RVT one's 1.90 times, so on every path that misses setup the hold buffers
-# are taken out and put back from SLVT buffers alone.
+# light load, an RVT one's 1.90 times, so on every path from an input that misses setup
+# the hold buffers are taken out and put back from SLVT buffers alone. Paths between
+# registers are left alone, because rebuilding the hold buffers at the macro pins crowded
+# the router there.
 set late_buffers [dict create]
 set late_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
 foreach end $late_ends {
+    if {![get_property [get_property $end startpoint] is_port]} continue
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
@@ -129,7 +137,7 @@ foreach end $late_ends {
         }
     }
 }
-puts "eco: [llength $late_ends] endpoints under the setup margin, [dict size $late_buffers] hold buffers on them"
+puts "eco: [llength $late_ends] endpoints under the setup margin, [dict size $late_buffers] hold buffers on those from inputs"
 if {[dict size $late_buffers] > 0} {
     remove_buffers [get_cells [dict keys $late_buffers]]
     set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
