@@ -166,8 +166,8 @@ if {$violations > 0} {
 
 # drivers left over a limit
 # the repair times the new wires by their global routes, and a detailed route that runs
-# longer can leave a load pin a few percent over the slew limit. Such a net's buffer or
-# inverter is sized up twice in place, and its wires are routed again. A larger buffer
+# longer can leave a load pin a few percent over the slew limit. Such a net's driver is
+# sized up in place (a buffer or inverter by two steps), and its wires are routed again. A larger buffer
 # loads the net before it, so this is repeated up to three times.
 set stronger {BUFx2 BUFx4 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx10 BUFx8 BUFx12
               INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8}
@@ -184,9 +184,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
                 if {![$driver isOutputSignal]} continue
                 set cell [$driver getInst]
                 if {[lsearch -exact $sized [$cell getName]] >= 0} continue
-                if {![regexp {^((?:BUF|INV)x[0-9]+f?)(_ASAP7_75t_\S+)$} [[$cell getMaster] getName] -> size kind]} continue
-                if {![dict exists $stronger $size]} continue
-                set master [[ord::get_db] findMaster [dict get $stronger $size]$kind]
+                if {![regexp {^(\S+x)([0-9]+)(f?)(_ASAP7_75t_\S+)$} [[$cell getMaster] getName] -> base drive fast kind]} continue
+                set master NULL
+                if {[dict exists $stronger $base$drive$fast]} {
+                    set master [[ord::get_db] findMaster [dict get $stronger $base$drive$fast]$kind]
+                } else {
+                    # other cells, flops among them, take the next drive strength of their kind
+                    for {set larger [expr {$drive + 1}]} {$larger <= $drive + 3 && $master eq "NULL"} {incr larger} {
+                        set master [[ord::get_db] findMaster $base$larger$fast$kind]
+                    }
+                }
+                foreach pattern $dont_use_cells {
+                    if {$master ne "NULL" && [string match $pattern [$master getName]]} {
+                        set master NULL
+                    }
+                }
                 if {$master ne "NULL"} {
                     $cell swapMaster $master
                     lappend sized [$cell getName]
