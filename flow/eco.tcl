@@ -124,8 +124,11 @@ repair_timing -hold -hold_margin $hold_margin
 # the hold buffers are taken out and put back from SLVT buffers alone. Paths between
 # registers are left alone, because rebuilding the hold buffers at the macro pins crowded
 # the router there.
+# Paths up to 20 ps over the margin are taken too, because the later rounds of this stage
+# can still take a few ps from them, and hold buffers put in before routing can hold
+# 30 ps more than the fast corner needs.
 set late_buffers [dict create]
-set late_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
+set late_ends [find_timing_paths -path_delay max -slack_max [expr {$setup_margin + 20}] -group_path_count 100000 -endpoint_path_count 1]
 foreach end $late_ends {
     if {![get_property [get_property $end startpoint] is_port]} continue
     foreach point [get_property $end points] {
@@ -137,7 +140,7 @@ foreach end $late_ends {
         }
     }
 }
-puts "eco: [llength $late_ends] endpoints under the setup margin, [dict size $late_buffers] hold buffers on those from inputs"
+puts "eco: [llength $late_ends] endpoints within 20 ps of the setup margin, [dict size $late_buffers] hold buffers on those from inputs"
 if {[dict size $late_buffers] > 0} {
     remove_buffers [get_cells [dict keys $late_buffers]]
     set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
@@ -218,6 +221,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
     route_changes $block $before $reports $signal_layers
     annotate $reports $corners $rcx_rules $design
     puts "eco: [limit_violations] slew, load or fanout violations after sizing"
+}
+# last round
+# the limit rounds reroute nets and move setup by a few ps, so setup and hold are
+# repaired once more on the extracted wires
+if {[worst_slack -max] < 0} {
+    set before [cell_state $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    route_changes $block $before $reports $signal_layers
+    annotate $reports $corners $rcx_rules $design
+    puts "eco: worst setup slack [format %.2f [worst_slack -max]] ps and [limit_violations] limit violations after the last round"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 report_worst_slack -max > $reports/after.txt
