@@ -5,7 +5,10 @@ LAYOUT_MODE ?= layout
 
 DESIGN := facc
 CORNERS := SS TT FF
+MODES := func scan_shift scan_capture
 BUILD := build/$(DESIGN)
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -30,8 +33,9 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
-views: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef $(foreach corner,$(CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).lib) \
-	$(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN).sdc $(BUILD)/final/$(DESIGN)_pin_order.txt
+views: $(foreach suffix,gds lef v spef,$(VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_pin_order.txt $(VIEWS)/$(DESIGN)_scan_chains.txt \
+	$(VIEWS)/power/summary.txt
 picture: $(BUILD)/final/$(DESIGN).png
 
 # content stamps
@@ -98,17 +102,43 @@ FINAL_VIEWS := $(foreach suffix,odb def v sdc lef spef,$(BUILD)/final/$(DESIGN).
 $(FINAL_VIEWS) &: $(BUILD)/final/inputs.sha256
 	$(PNR) flow/final.tcl > $(BUILD)/final/log.txt 2>&1
 
-# timing views, one session a corner, from the final constraints without their drivers
-$(BUILD)/final/$(DESIGN)_views.sdc: $(BUILD)/final/$(DESIGN).sdc
+# hand-off views
+# layout, abstract, netlist and parasitics are taken as the final stage wrote them. ASAP7
+# has one set of extraction rules, so the one SPEF serves every corner.
+$(VIEWS)/$(DESIGN).%: $(BUILD)/final/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_WORK)/inputs.sha256: $(foreach suffix,odb def spef,$(BUILD)/final/$(DESIGN).$(suffix)) FORCE
+	$(call stamp,$@,$(foreach suffix,odb def spef,$(BUILD)/final/$(DESIGN).$(suffix)) flow/views.tcl flow/mode_sdc.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+# constraints by mode, with the port budgets' reference pins resolved on the extracted layout
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/inputs.sha256
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=$* VIEW_FILE=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/mode_sdc.tcl > $(VIEWS_WORK)/sdc_$*_log.txt 2>&1
+
+# timing models, one session a corner, from the functional constraints without their drivers
+$(VIEWS_WORK)/model.sdc: $(VIEWS)/$(DESIGN)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN)_views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/final/$(DESIGN)_views.sdc $(PNR) flow/views.tcl > $(BUILD)/final/views_$*_log.txt 2>&1
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/inputs.sha256
+	VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@ $(PNR) flow/views.tcl > $(VIEWS_WORK)/lib_$*_log.txt 2>&1
 
-# pin order for chip integration
-$(BUILD)/final/$(DESIGN)_pin_order.txt: doc/interface.rst scripts/pin_order.py
+# pin order in the channel owners' bit order
+$(VIEWS)/$(DESIGN)_pin_order.txt: doc/interface.rst scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py doc/interface.rst -o $@
+
+# scan chains as placement stitched them, with their order and lengths
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/place/scan_chains.txt $@
+
+# timing models against the routed design at each corner
+.PHONY: model-check
+model-check: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	python3 scripts/model_check.py --views $(VIEWS) --def $(BUILD)/final/$(DESIGN).def --spef $(BUILD)/final/$(DESIGN).spef \
+		--work $(VIEWS_WORK)/model_check --output $(VIEWS_WORK)/model_check.rst
 
 # layout picture
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
@@ -135,6 +165,15 @@ clean:
 
 # own checks beside the sign-off command
 include checks/checks.mk
+
+# power at TT with the routed parasitics and the activity of each testbench run's window
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+$(VIEWS)/power/summary.txt: $(foreach suffix,v def spef,$(BUILD)/final/$(DESIGN).$(suffix)) $(CELL_MODELS) $(BENCH_FILES) $(SDC_FILES) \
+		checks/power.py checks/power.tcl checks/vcd_window.py checks/macro_liberty.py
+	@mkdir -p $(@D)
+	$(CHECK_ENV) python3 checks/power.py $< --def $(BUILD)/final/$(DESIGN).def --spef $(BUILD)/final/$(DESIGN).spef \
+		--work $(VIEWS_WORK)/power --keep $(@D) --models $(CELL_MODELS) > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # equivalence of the last netlist against the rtl
 include tools/equiv.mk

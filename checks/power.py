@@ -5,6 +5,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -22,6 +23,8 @@ parser.add_argument("--extract", action="store_true", help="extract parasitics f
 parser.add_argument("--sdc", default="constraints/facc.sdc")
 parser.add_argument("--bench-files", nargs="+", help="the testbench's files, if not those of design.json")
 parser.add_argument("--work", default="build/checks/power")
+parser.add_argument("--keep", default="", help="folder that receives each run's window activity and power report")
+parser.add_argument("--jobs", type=int, default=3, help="runs side by side")
 parser.add_argument("--models", nargs="+", default=[], help="cell models")
 parser.add_argument("--simulate", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
 parser.add_argument("--idle-limit", type=float, default=15.0)
@@ -156,7 +159,7 @@ def measure(test):
     }, None
 
 
-with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     results = list(pool.map(measure, TESTS))
 errors = [error for _, error in results if error]
 if errors:
@@ -164,6 +167,14 @@ if errors:
 figures = {result["test"]: result for result, _ in results}
 with open(os.path.join(args.work, "figures.json"), "w") as output:
     json.dump(figures, output, indent=2)
+
+# window activity and reports for the hand-off
+if args.keep:
+    os.makedirs(args.keep, exist_ok=True)
+    for test in TESTS:
+        shutil.copyfile(os.path.join(args.work, f"{test}.vcd"), os.path.join(args.keep, f"{test}.vcd"))
+        shutil.copyfile(os.path.join(args.work, f"{test}_power.log"), os.path.join(args.keep, f"{test}_power.txt"))
+    shutil.copyfile(os.path.join(args.work, "figures.json"), os.path.join(args.keep, "figures.json"))
 
 for test in TESTS:
     result = figures[test]

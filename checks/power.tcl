@@ -42,7 +42,7 @@ if {$::env(POWER_SPEF) ne ""} {
 read_vcd -scope facc_tb/dut $::env(POWER_VCD)
 report_activity_annotation
 
-report_power
+report_power -digits 5
 
 # duty of the macro enables
 foreach macro [get_cells -filter "ref_name == fakeregfile_128x64"] {

@@ -9,77 +9,212 @@ interface specification, and the structure and budgets in the design plan.
 Views
 -----
 
+``make views`` builds every view into ``build/facc/views/``, running the flow
+first where its results are missing or out of date, so a clean checkout needs
+nothing else. Logs and intermediate files go to ``build/facc/views_work/``.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
      - file under ``build/facc/views/``
+     - made from
    * - layout
-     - ``make views``
      - ``facc.gds``
+     - the final DEF, merged with the cell layouts. The macros have no layout in the kit, so their cells are empty.
    * - abstract
-     - ``make views``
      - ``facc.lef``
-   * - timing models, one a corner
-     - ``make views``
-     - ``facc_SS.lib``, ``facc_TT.lib``, ``facc_FF.lib``
+     - the final database
    * - netlist
-     - ``make views``
      - ``facc.v``
-   * - parasitics, one a corner
-     - ``make views``
-     - ``facc_SS.spef``, ``facc_FF.spef``
+     - the final database
+   * - parasitics
+     - ``facc.spef``
+     - extraction of the final database. ASAP7 has one set of extraction rules, so the one file serves every corner.
+   * - timing models
+     - ``facc_SS.lib``, ``facc_TT.lib``, ``facc_FF.lib``
+     - one session a corner on the final database and SPEF, with the functional constraints less their driving cells
    * - constraints by mode
-     - ``make views``
      - ``facc_func.sdc``, ``facc_scan_shift.sdc``, ``facc_scan_capture.sdc``
+     - one session a mode on the final DEF and SPEF
    * - pin order
-     - ``make views``
-     - ``pin_order.txt``
+     - ``facc_pin_order.txt``
+     - the interface specification, section Pin order
+   * - scan chains
+     - ``facc_scan_chains.txt``
+     - the chain stitching at placement
+   * - power and activity
+     - ``power/``
+     - the power check on the final netlist, DEF and SPEF (see Power)
 
-The timing models are written from an SDC without driving cells, each in a
-session with one corner loaded, so the fast model carries fast clock-to-output
-delays. They rest on the macros' typical-only view with a 10% derate, so their
-figures are estimates.
+Each timing model is written with one corner loaded, because with several
+loaded the fast model takes the slow corner's clock-to-output times. The
+constraints for the models have no driving cells, since a driver on the clock
+pin would be counted into every arc. The models describe the functional mode
+(``test_mode`` low). No model is given for the scan modes, whose paths are closed
+inside the block against the scan constraints.
 
-Placement and supply
---------------------
+The constraints of each mode are written from a session that reads the final
+layout with its parasitics at SS and then the block's constraints in that mode.
+The port budgets in them therefore refer to the register nearest the mean clock
+arrival of this layout at the slow corner (``-reference_pin``), as sign-off
+resolves them for setup.
 
-The outline, the pin sides and the pin order are fixed at RTL freeze and given in
-the design plan, sections Floorplan and Pins. Signals use M1 to M7 only. M8 and M9
-carry the block's power straps, and the top level must connect its bumps to the
-strap pieces over each bump pad (the feed points of the sign-off configuration).
-The bumps lie on a 50 um grid over the block, alternating VDD and VSS, as the bump
-map in the design plan gives them.
+Timing models against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The static drop inside the block at the sustained workload is held to 2.4% of the
-supply per rail, which is 3% at 1.25 times that load. The drop of the package and
-of the levels above adds to it, so the chip's budget must leave the block this
-share.
+The setup arcs of the models leave out the 21 ps setup uncertainty, and their
+clock-to-output arcs come out 3.2% to 4.8% short, which is about the 5% late
+derate. The top adds both when it times the block like any other cell with its
+own uncertainty and derates. Read that way, the models agree with the block's own
+timing of the routed layout within 3 ps at SS, TT and FF on the arcs compared,
+which cover every interface. The comparison is in the run record Timing models
+against the routed design.
 
-Clocks and resets
------------------
+The hold arcs of the core-clock inputs are large and positive (160 to 340 ps at
+SS and 140 to 215 ps at FF, at a clock slew of 30 ps), because the block's clock
+reaches its registers long after the clock pin. The top must balance its
+registers on these ports to the arrivals under Clocks.
 
-``clk_core`` (709 ps) enters on the west edge and ``clk_fabric`` (2.0 ns) on the
-east edge beside the AHB-Lite pins. The two clocks are asynchronous and every
+Placement
+---------
+
+The block is a rectangle of 278.10 x 140.40 um with its long side to the north.
+The outline, the pin sides and the pin order are fixed at RTL freeze and derived
+in the design plan, sections Floorplan and Pins. Signals use M1 to M7, and M8 and
+M9 carry the block's supply straps. The abstract blocks M1 to M9 over the whole
+outline, so no top-level wire may cross the block.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers, in turn
+     - place
+     - pitch
+   * - north
+     - 1,230 pins of the four pair ports, ``rst_core_n``, the import and drain ports and the AHB-Lite slave
+     - M5, M7
+     - the core width less 2 um at each corner
+     - 0.220 um
+   * - south
+     - 69 test pins
+     - M5, M7
+     - the five bank channels
+     - 2.47 um
+   * - west
+     - ``clk_core``
+     - M6
+     - mid-height
+     -
+   * - east
+     - ``clk_fabric`` and ``rst_fabric_n``
+     - M6, M4
+     - 10 um below the core top, beside the AHB-Lite pins
+     - 2.0 um
+
+The order along each edge is that of the interface specification, section Pin
+order, which follows the bit order of the channel owners. Each bus runs from bit
+0 at the west end to its top bit at the east end. ``facc_pin_order.txt`` lists
+every pin once as its edge and name, with the north and south edges from west to
+east and the west and east edges from south to north.
+
+Supply
+~~~~~~
+
+The supply enters through bumps on a 50 um grid over the block, in a
+checkerboard of VDD and VSS with VDD at the south-west corner. Six columns by
+three rows fit over the core, nine bumps for each rail.
+
+.. list-table:: Bump centres
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - nets, west to east (x = 14.185 um + 50 um steps)
+   * - 0
+     - 20.2
+     - VDD, VSS, VDD, VSS, VDD, VSS
+   * - 1
+     - 70.2
+     - VSS, VDD, VSS, VDD, VSS, VDD
+   * - 2
+     - 120.2
+     - VDD, VSS, VDD, VSS, VDD, VSS
+
+A pad of 16 um is assumed for each bump, to be confirmed with the bump library of
+the chip. The block's supply pins are the pieces of its M9 straps under each pad,
+268 in all, which the abstract gives as the ports of ``VDD`` and ``VSS``. Each bump
+must connect to every strap piece of its own net under its pad, because the
+static drop below was found with these pieces as the only sources.
+
+Clocks
+------
+
+``clk_core`` (709 ps) and ``clk_fabric`` (2.0 ns) are asynchronous, and every
 crossing between them is inside the block. The macros' clock pins are clocked
-ahead of the registers that launch their inputs. Port budgets count from the mean
-clock arrival at the port registers, so the top level should balance its own
-registers on these ports to that arrival.
+ahead of the registers that launch their inputs.
 
-``rst_core_n`` and ``rst_fabric_n`` are asynchronous and are synchronized inside
-the block. ``rst_core_n`` enters on the north edge between the ``pair3_`` and ``import_``
-pins, because in scan capture it reaches the ready outputs through the synchronizer bypass
-within the same cycle. Their minimum lengths are 8 ``clk_core`` and 4 ``clk_fabric`` cycles,
-with both clocks running.
+The port budgets count from the mean clock arrival at the block's registers, and
+the top should balance its own registers on these ports to that arrival. The
+arrivals below are measured on the routed layout from the edge at the clock
+source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
+pin.
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 406.0
+     - 309.0
+     - 253.8
+   * - ``clk_fabric``
+     - 138.0
+     - 99.1
+     - 77.5
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and asserted asynchronously.
+Each is released through a synchronizer of its own domain, so logic leaves reset
+at the second or third rising edge of its clock after the pin rises.
+``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
+``rst_fabric_n`` for at least 4 ``clk_fabric`` cycles, with both clocks running.
+
+After ``rst_core_n`` is released the block writes every macro row to zero, which
+takes about 140 core cycles, and the ports stay closed until ``CTRL.PORT_EN`` is
+written. What each reset does alone and together is given in the interface
+specification, section Reset behaviour.
+
+``rst_core_n`` enters on the north edge between the ``pair3_`` and ``import_``
+pins, because in scan capture it reaches the ready outputs through the
+synchronizer bypass within the same cycle.
+
+Registers
+---------
+
+The AHB-Lite slave is a 32-bit slave on ``clk_fabric`` that takes word transfers
+only. Its register map, with the scales, commands, flags and counters, is given
+in the interface specification, section AHB-Lite slave.
 
 Test
 ----
 
 ``test_mode`` must be static: low in functional use and high for scan, where it
 bypasses the reset synchronizers so the reset pins act directly. The 32 chains
-each lie in one clock domain, chain 31 in the fabric domain. Chain lengths and the
-polarity at each output are in the flow's scan report.
+each lie in one clock domain, chain 31 in the fabric domain.
+``facc_scan_chains.txt`` gives each chain's clock domain, length and flops from
+scan input to scan output. The scan flip-flops have an inverting output, so the
+polarity at each output follows from the netlist.
 
 A scan test runs as follows, with ``test_mode`` high throughout.
 
@@ -99,7 +234,127 @@ within one core period of an enable change. In functional use ``test_scan_en`` a
 ``test_mode`` must be held low, and the testbench fails any functional run in which
 either pin is high.
 
-MBIST is started by ``test_bist_start`` (asynchronous, rising edge) or by
-``COMMAND.BIST_START``, only while the block is quiet. After a reset the pair and
-import ports stay closed until ``CTRL.PORT_EN`` is written, so a tester can start
-BIST from the pin straight after reset.
+MBIST
+~~~~~
+
+A BIST run is started by a rising edge of ``test_bist_start`` (asynchronous) or by
+writing ``COMMAND.BIST_START``. It is taken only while ``STATUS.QUIET`` is high.
+Otherwise it is refused and sets ``STATUS.BIST_REFUSED``. After a reset the pair
+and import ports stay closed until ``CTRL.PORT_EN`` is written, so a tester can
+start BIST from the pin straight after reset, once the memory clear has ended. An
+edge of ``test_bist_start`` during that clear is ignored.
+
+A taken run lowers ``test_bist_done`` and ``test_bist_fail``, tests every macro at
+once with March C- over a solid and a checkerboard background, and writes every
+row to zero, so the sums are lost. It takes about 1,700 core cycles. Then
+``test_bist_done`` rises, and ``test_bist_fail`` is high if any macro has a fault.
+``BIST_FAIL_MAP`` names the failing macros.
+
+Power
+-----
+
+Power is taken at TT with the routed parasitics and the activity of a window of
+2,000 core cycles in each of the testbench's idle, quarter and sustained runs,
+simulated on the final netlist. Standard-cell power comes from that activity. The
+macros are counted by the specification's model, 3.0 mW each when read and
+written every cycle and 0.15 mW with both enables low, in proportion to the share
+of cycles with each enable high. ``power/`` holds each window's activity
+(``idle.vcd``, ``quarter.vcd``, ``sustained.vcd``, with time zero at the window
+start), each power report (``*_power.txt``), the figures (``figures.json``) and the
+check's summary.
+
+.. list-table:: Power at TT, from ``make views`` on the final layout whose DEF has the sha256 2a31fdbe
+   :header-rows: 1
+
+   * - run
+     - what the ports carry
+     - window (ns)
+     - standard cells (mW)
+     - macros by the model (mW)
+     - total (mW)
+     - standard cells, share of full load
+     - total, share of full load
+   * - idle
+     - Clocks run and the ports are open, but no pair or import transfer is offered. ``drain_ready`` is high and no drain runs.
+     - 226.6 to 1,644.6
+     - 9.24
+     - 3.00
+     - 12.24
+     - 8.1%
+     - 7.2%
+   * - quarter
+     - One pair result every other core cycle, on the four pair ports in turn, to random slots. There is no import or drain traffic.
+     - 262.0 to 1,680.0
+     - 35.82
+     - 14.41
+     - 50.22
+     - 31.4%
+     - 29.4%
+   * - sustained
+     - Every pair port and the import port offer a transfer each cycle, with slots spread uniformly, and drains stream with ``drain_ready`` high. The block retires 0.76 updates per bank per cycle.
+     - 403.8 to 1,821.8
+     - 114.24
+     - 56.60
+     - 170.84
+     - 100%
+     - 100%
+
+The specification's targets are set on standard-cell power, idle at most 15% and
+quarter load at most 40% of full load. The macro power and the totals are
+estimates, since they follow the specification's model. The macros read and write
+in 94% of the cycles of the sustained window and in 20% of those of the quarter
+window.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off ir check solves the static drop of each rail on the routed grid at
+the power of the sustained workload, taken at the 0.70 V typical supply, with the
+strap pieces under the bump pads as the only sources. The check alone was run on
+the layout of the Power table (DEF sha256 2a31fdbe), where it took 175 mW in all.
+The drop is linear in the load, so the figures at 1.25 times that load are scaled
+from it.
+
+.. list-table:: Static IR drop, sign-off ir check on the layout of DEF sha256 2a31fdbe
+   :header-rows: 1
+
+   * - rail
+     - sustained
+     - 1.25 times sustained
+     - limit at 1.25 times sustained
+     - share of that limit
+   * - VDD
+     - 10.7 mV (1.53%)
+     - 13.4 mV (1.91%)
+     - 3%
+     - 64%
+   * - VSS
+     - 10.1 mV (1.45%)
+     - 12.6 mV (1.81%)
+     - 3%
+     - 60%
+
+The worst point of VDD is at (176.5, 34.3) um, the clock buffer of a macro of bank
+3, and that of VSS at (156.1, 54.5) um, a core clock-tree buffer in the column of
+bank 2. The specification's limit of 3% per rail at 1.25 times the sustained power
+holds for the whole supply path, and the drops of the levels add. The block takes
+64% of it on VDD and 60% on VSS, so the bumps, the package and the levels above
+must keep their own drop at that load within 1.09% (7.6 mV) on VDD and 1.19% (8.4
+mV) on VSS. The second whole sign-off run, on the layout of commit 3018515, had
+found 1.38% on VDD and 1.34% on VSS at the sustained workload.
+
+Estimates
+---------
+
+The macros have only a typical view in the kit, so every figure that rests on
+them is an estimate:
+
+* the timing models, which rest on the macros' typical-only view with a derate of
+  10% on the macros' cells instead of 5%, although none of the arcs compared with
+  the routed design passes through a macro,
+* the macro power and so the total power in the Power table, which follow the
+  specification's model and not a simulation of the macro,
+* the static IR drop, whose load includes that macro power.
+
+The bump pad of 16 um is an assumption, and the drop rests on it, because it sets
+the strap pieces that feed each rail.

@@ -8,9 +8,9 @@ set libs(TT) [string map {_SS_ _TT_} $libs(SS)]
 
 set corners [list $view_corner]
 set previous_stage final
+set parasitics_stage final
 set clock_tree_built 1
 set sdc_file $::env(VIEW_SDC)
 source flow/setup.tcl
 
-read_spef $build_dir/final/$design.spef
-write_timing_model -library_name ${design}_$view_corner $build_dir/final/${design}_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner $::env(VIEW_FILE)

@@ -80,7 +80,8 @@ Verilator and the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make check` | the landing checks: function (bench, coverage, mutants), the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules. This is the test command that CI runs. |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
-| `make views` | the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and the pin order file |
+| `make views` | the hand-off views in `build/facc/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, and the power reports of the idle, quarter and sustained runs with their activity |
+| `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
 
 `build/` is not committed. A stage is redone when the content of its inputs
