@@ -234,6 +234,35 @@ if {[worst_slack -max] < 0} {
     annotate $reports $corners $rcx_rules $design
     puts "eco: worst setup slack [format %.2f [worst_slack -max]] ps and [limit_violations] limit violations after the last round"
 }
+# last setup misses
+# the RVT cells of a path still short of setup, its capture register among them, are
+# swapped for their LVT twins, which keep the footprint and the pins, so no wire moves.
+# The swaps are taken back if hold then fails.
+set swapped {}
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property [get_property $point pin] instance]]]]
+        if {$inst eq "NULL" || [lsearch -exact -index 0 $swapped [$inst getName]] >= 0} continue
+        set slower [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_R $slower]} continue
+        set faster [[ord::get_db] findMaster [string range $slower 0 end-1]L]
+        if {$faster ne "NULL"} {
+            $inst swapMaster $faster
+            lappend swapped [list [$inst getName] $slower]
+        }
+    }
+}
+if {[llength $swapped]} {
+    if {[worst_slack -min] < 0} {
+        foreach entry $swapped {
+            lassign $entry name slower
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $slower]
+        }
+        puts "eco: [llength $swapped] swaps to LVT taken back, because hold failed with them"
+    } else {
+        puts "eco: [llength $swapped] cells on paths short of setup swapped to LVT, worst setup slack now [format %.2f [worst_slack -max]] ps"
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 report_worst_slack -max > $reports/after.txt
 report_worst_slack -min >> $reports/after.txt
