@@ -201,7 +201,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 # the own checks read the same final netlist and run beside the sign-off command
 signoff: final views macro-lib
-	{ $(MAKE) checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
+	{ $(MAKE) -k checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait; cat $(BUILD)/checks_log.txt; \
 	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/checks_status.txt)" = 0 ]

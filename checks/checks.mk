@@ -24,6 +24,7 @@ check-slvt:
 	$(CHECK_ENV) python3 checks/slvt_share.py $(CHECK_DEF)
 
 check-gating:
+	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) python3 checks/clock_gating.py $(CHECK_DEF) --list $(CHECKS_DIR)/ungated_flops.txt
 
 check-scan: $(CELL_MODELS)
