@@ -165,7 +165,7 @@ arrivals below are measured on the routed layout from the edge at the clock
 source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin.
 
-.. list-table:: Mean clock arrival at the registers (ps)
+.. list-table:: Mean clock arrival at the registers (ps), layout of commit b622c74
    :header-rows: 1
 
    * - clock
@@ -173,13 +173,13 @@ pin.
      - TT
      - FF
    * - ``clk_core``
-     - 406.0
-     - 309.0
-     - 253.8
+     - 414.8
+     - 316.6
+     - 260.8
    * - ``clk_fabric``
-     - 138.0
-     - 99.1
-     - 77.5
+     - 137.9
+     - 99.0
+     - 77.4
 
 Resets
 ------
@@ -263,7 +263,7 @@ of cycles with each enable high. ``power/`` holds each window's activity
 start), each power report (``*_power.txt``), the figures (``figures.json``) and the
 check's summary.
 
-.. list-table:: Power at TT, from ``make views`` on the final layout whose DEF has the sha256 2a31fdbe
+.. list-table:: Power at TT, from ``make views`` on the final layout of commit b622c74 (DEF sha256 9fbcb065)
    :header-rows: 1
 
    * - run
@@ -277,9 +277,9 @@ check's summary.
    * - idle
      - Clocks run and the ports are open, but no pair or import transfer is offered. ``drain_ready`` is high and no drain runs.
      - 226.6 to 1,644.6
-     - 9.24
+     - 9.26
      - 3.00
-     - 12.24
+     - 12.26
      - 8.1%
      - 7.2%
    * - quarter
@@ -287,7 +287,7 @@ check's summary.
      - 262.0 to 1,680.0
      - 35.82
      - 14.41
-     - 50.22
+     - 50.23
      - 31.4%
      - 29.4%
    * - sustained
@@ -311,11 +311,12 @@ Static IR drop
 The sign-off ir check solves the static drop of each rail on the routed grid at
 the power of the sustained workload, taken at the 0.70 V typical supply, with the
 strap pieces under the bump pads as the only sources. The check alone was run on
-the layout of the Power table (DEF sha256 2a31fdbe), where it took 175 mW in all.
+the layout of the Power table in the closing whole sign-off run, where it took 175 mW
+in all.
 The drop is linear in the load, so the figures at 1.25 times that load are scaled
 from it.
 
-.. list-table:: Static IR drop, sign-off ir check on the layout of DEF sha256 2a31fdbe
+.. list-table:: Static IR drop, sign-off ir check of the closing whole run (commit b622c74)
    :header-rows: 1
 
    * - rail
@@ -324,24 +325,22 @@ from it.
      - limit at 1.25 times sustained
      - share of that limit
    * - VDD
-     - 10.7 mV (1.53%)
-     - 13.4 mV (1.91%)
+     - 10.5 mV (1.50%)
+     - 13.1 mV (1.88%)
      - 3%
-     - 64%
+     - 63%
    * - VSS
-     - 10.1 mV (1.45%)
-     - 12.6 mV (1.81%)
+     - 10.2 mV (1.46%)
+     - 12.8 mV (1.82%)
      - 3%
-     - 60%
+     - 61%
 
-The worst point of VDD is at (176.5, 34.3) um, the clock buffer of a macro of bank
-3, and that of VSS at (156.1, 54.5) um, a core clock-tree buffer in the column of
-bank 2. The specification's limit of 3% per rail at 1.25 times the sustained power
-holds for the whole supply path, and the drops of the levels add. The block takes
-64% of it on VDD and 60% on VSS, so the bumps, the package and the levels above
-must keep their own drop at that load within 1.09% (7.6 mV) on VDD and 1.19% (8.4
-mV) on VSS. The second whole sign-off run, on the layout of commit 3018515, had
-found 1.38% on VDD and 1.34% on VSS at the sustained workload.
+The worst point of VDD is at (176.4, 34.3) um, beside the clock buffer of a macro of
+bank 3, and that of VSS at (156.5, 54.5) um, in the column of bank 2. The
+specification's limit of 3% per rail at 1.25 times the sustained power holds for the
+whole supply path, and the drops of the levels add. The block takes 63% of it on VDD
+and 61% on VSS, so the bumps, the package and the levels above must keep their own
+drop at that load within 1.12% (7.8 mV) on VDD and 1.18% (8.3 mV) on VSS.
 
 Estimates
 ---------

@@ -265,3 +265,103 @@ are ``make place`` on the committed flow.
      - 0
      -
      - :doc:`signoff_second`
+   * - reference register by side at each corner
+     - 5
+     - final
+     - -3.6 after the ECO repair (flow); 5 router markers, extraction refused
+     -
+     - -3.25 before the ECO (flow)
+     -
+     - 5 markers
+     -
+     - :doc:`import_setup`
+   * - hold buffers trimmed on late paths
+     - 5
+     - ECO
+     - -1.95 after the ECO repair (flow)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`import_setup`
+   * - SLVT hold buffers on late paths
+     - 5
+     - final
+     - -6.6 (sign-off, 15 import endpoints); -0.9 (flow)
+     - -37.9 (sign-off)
+     - +7.9 (sign-off, FF)
+     -
+     - 0
+     -
+     - :doc:`import_setup`, :doc:`eco_limits`
+   * - parasitics ahead of the constraints, estimate at routing
+     - 5
+     - final
+     - -22.3 (flow, ``drain_ready`` to clock-gate enables)
+     -
+     - +7.9
+     -
+     - 0
+     -
+     - :doc:`import_setup`
+   * - parasitics ahead of the constraints, ECO on every late path
+     - 5
+     - ECO
+     - not read; 606 router markers, 921 after routing the marked nets anew
+     -
+     -
+     -
+     - 921 markers
+     -
+     - :doc:`import_setup`
+   * - SLVT rebuild on input paths, sizing of buffers and inverters
+     - 5
+     - final
+     - -1.07 (flow, ``import_data[30]``)
+     -
+     - +8.2
+     -
+     - 0
+     -
+     - :doc:`import_setup`, :doc:`eco_limits`
+   * - sizing of any driver
+     - 5
+     - ECO
+     - -0.89 (flow, after the ECO)
+     -
+     - +8.2
+     -
+     - 0
+     -
+     - :doc:`eco_limits`
+   * - input paths within 20 ps rebuilt, last round (closing layout)
+     - 5
+     - final
+     - -0.32 (flow, ``drain_ready`` to ``u_drain.busy``)
+     -
+     - +8.2
+     -
+     - 0
+     -
+     - :doc:`import_setup`
+   * - closing whole sign-off run (b622c74)
+     - 5
+     - sign-off
+     - -0.125 (sign-off, ``drain_ready`` to ``u_drain.busy``); port skew 45.3 over 35.45
+     - -0.1
+     - +7.9 (FF)
+     -
+     - 0
+     - 20,598 cells
+     - :doc:`signoff_closing`
+   * - LVT swap of the capture register (5dc5a9d)
+     - 5
+     - sign-off slack and electrical
+     - met (63 of 63 slack items)
+     - 0
+     - met
+     -
+     - 0
+     -
+     - :doc:`signoff_closing`

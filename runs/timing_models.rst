@@ -293,3 +293,7 @@ for which no model is written. The model writer leaves out path exceptions given
 with ``-to`` or ``-through``. Of those the constraints have only the hold false
 paths between the two clocks, which can make a model's hold arcs between the
 clocks tighter than the block, never looser.
+
+The comparison was repeated on the closing layout of commit b622c74 (DEF sha256
+9fbcb065): 69 arcs, largest difference 2.8 ps as the top reads the models, with the
+mean arrival of ``clk_core`` at 414.8, 316.6 and 260.8 ps at SS, TT and FF.
