@@ -147,5 +147,15 @@ The clock check's port skew was not attempted. The 52 registers over the limit a
 30 import entries of the bank queues, 15 ``pick_data`` registers of the bank queues and
 7 entries of the drain's output buffer, whose clock arrives up to 45 ps after the mean
 (the limit is 35.45 ps, 5% of the period). The second whole run had passed this check on
-the layout of commit 3018515, so the tree or the Vt of a gate on it has changed since;
-finding which is the next step. No whole run has been made on the layout after the swap.
+the layout of commit 3018515. Two causes show in the clock paths at SS (flow timing):
+
+- the drain buffer's leaf gate ``clockgate$_1821`` is an RVT ``ICGx1`` (50.5 ps, against
+  20 to 25 ps for the SLVT gates elsewhere), and the leaf buffer behind it takes 64 ps, so
+  ``u_drain.buffer_data[5][79]`` is clocked at 457.6 ps against a mean of 412.3 ps
+  (sign-off, midway between early and late). A repair after the tree had swapped the gate's Vt.
+- the bank queues' registers hang behind leaf buffers loaded with 55 fF and 21 sinks
+  (``clkbuf_leaf_66``), which land them 30 to 40 ps after the mean.
+
+Putting the clock gates back to SLVT and keeping the repairs off them, and splitting the
+loaded leaves, are the fixes to try; neither has been tried. No whole run has been made on
+the layout after the swap.
