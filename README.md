@@ -121,7 +121,8 @@ The landing checks took 3,624 s in CI when every step ran in turn. They now run 
 function checks (four jobs) beside the flow and the layout checks beside equivalence and
 the floorplan rules. A rehearsal of `.ci/run` in a fresh clone with an empty HOME, run
 beside the closing sign-off, measured the flow at 1,282 s with the function checks
-(561 s, passed) beside it, equivalence at 52 s and the floorplan rules at 46 s; a memory
+(561 s, passed) beside it, equivalence at 52 s and the floorplan rules at 46 s (the early check, run apart on the
+current layout at two jobs, took 829 s and passed); a memory
 guard then stopped its layout checks six minutes in, to protect the sign-off run, so the
 whole time was not measured: it is at least 23 minutes plus the layout checks.
 
