@@ -14,6 +14,9 @@ import netlist
 CORE_PERIOD_NS = 0.709
 MACRO_FULL_MW = 3.0
 MACRO_IDLE_MW = 0.15
+# drivers that may lack wires in the report: tie cells and outputs without loads (34 on the
+# final layout of the closing run)
+MAX_UNWIRED_DRIVERS = 100
 
 parser = argparse.ArgumentParser(description="idle, quarter and sustained power from the testbench's windows")
 parser.add_argument("netlist", help="the netlist that is simulated")
@@ -125,7 +128,8 @@ def measure(test):
     # power at the typical corner
     environment = dict(os.environ, PLATFORM_DIR=netlist.platform_dir(), POWER_MACRO_LIB=macro_lib,
                        POWER_DEF=args.layout, POWER_NETLIST=args.netlist, POWER_SDC=args.sdc,
-                       POWER_SPEF=args.spef, POWER_EXTRACT="1" if args.extract else "0", POWER_VCD=activity)
+                       POWER_SPEF=args.spef, POWER_EXTRACT="1" if args.extract else "0", POWER_VCD=activity,
+                       POWER_EXTRACTED=os.path.abspath(os.path.join(args.work, f"{test}_extracted.spef")))
     power_log = os.path.join(args.work, f"{test}_power.log")
     code = run(["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", os.path.join(here, "power.tcl")],
                power_log, environment)
@@ -138,6 +142,13 @@ def measure(test):
     parasitics = re.findall(r"^POWER parasitics (\S+)", text, re.M)
     if code != 0 or len(total) != 1 or len(macro) != 1 or not annotated or not parasitics:
         return None, f"{test}: no power report, see {power_log}"
+    # wires must reach the report: only tie cells and unloaded outputs may lack them
+    if parasitics[0] != "none":
+        unwired = re.findall(r"^Found (\d+) unannotated drivers", text, re.M)
+        if len(unwired) != 1:
+            return None, f"{test}: no parasitics annotation report, see {power_log}"
+        if int(unwired[0]) > MAX_UNWIRED_DRIVERS:
+            return None, f"{test}: {unwired[0]} drivers without wires, see {power_log}"
     pins = int(annotated[0]) + int(annotation[0] if annotation else 0)
     coverage = 100.0 * int(annotated[0]) / pins
     if coverage < 95.0:

@@ -33,9 +33,18 @@ if {$::env(POWER_SPEF) ne ""} {
 } elseif {$::env(POWER_DEF) ne "" && $::env(POWER_EXTRACT) eq "1"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # the power report sees extracted wires only once they are read back from a file;
+    # without that step it counted pin loads alone
+    set extracted $::env(POWER_EXTRACTED)
+    write_spef $extracted
+    read_spef $extracted
     puts "POWER parasitics extracted"
 } else {
     puts "POWER parasitics none"
+}
+
+if {$::env(POWER_SPEF) ne "" || ($::env(POWER_DEF) ne "" && $::env(POWER_EXTRACT) eq "1")} {
+    report_parasitic_annotation
 }
 
 # activity of the window
