@@ -61,17 +61,19 @@ signoff_step() {
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.txt"
 }
 
-# the function checks need no layout, so they run beside the flow
+# the function checks need no layout, so they run beside the flow, and the early check
+# reads the placement, so it runs beside the rest of the flow
 rm -f "$out"/*.status
 run_step function signoff_step function "$function_jobs" --only lock,design,bench,coverage,mutants &
 function_job=$!
+step placement make THREADS="$threads" place
+run_step early signoff_step early 2 --early build/facc/place/facc.def &
+early_job=$!
 step flow make THREADS="$threads" route final macro-lib
 wait "$function_job"
 judge_step function
 
 # the layout's checks, equivalence and the floorplan rules read the same layout
-run_step early signoff_step early 2 --early build/facc/place/facc.def &
-early_job=$!
 run_step equivalence make THREADS=2 equivalence &
 equivalence_job=$!
 run_step floorplan make floorplan-check &
