@@ -89,7 +89,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 
 # timing repair on the routed wires
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl $(FLOW_FILES),$(PNR_TOOL) $(LAYOUT_MODE))
+	$(call stamp,$@,$< flow/eco.tcl flow/clock_trim.tcl $(FLOW_FILES),$(PNR_TOOL) $(LAYOUT_MODE))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	SIGNOFF_MODE=$(LAYOUT_MODE) $(PNR) flow/eco.tcl > $(BUILD)/eco/log.txt 2>&1

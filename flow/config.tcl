@@ -74,6 +74,13 @@ set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_buffer_distance 120
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_gate_cell ICGx1_ASAP7_75t_SL
+# a clock gate whose registers all lie this far from the mean arrival moves to another
+# tree net whose arrival lies within the window of the aim
+set gate_trim_aim 12
+set gate_trim_window 4
+# after routing, branches past this offset from the mean take a faster or slower Vt
+set clock_trim_aim 22
 
 # routing
 set signal_layers M2-M7

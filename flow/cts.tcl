@@ -18,6 +18,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gates
+# synthesis gives every clock gate the RVT cell. The tree builder sizes the gates itself,
+# but the tree that it builds from SLVT gates is the better balanced: at the end of this
+# stage the registers' arrivals spread over about 62 ps (8 ps standard deviation), against
+# 71 ps (13 ps) from the RVT gates.
+set clock_gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $clock_gate_master
+        lappend clock_gates $inst
+    }
+}
+puts "cts: [llength $clock_gates] clock gates set to $clock_gate_cell before the tree"
+
 # tree
 clock_tree_synthesis \
     -buf_list $clock_buffers \
@@ -169,6 +184,109 @@ dict for {inst entry} $macro_clock {
     set arrival [pin_arrival [get_pins [$inst getName]/rclk]]
     puts [format "cts: %s clocked at %.1f ps, %.1f ps ahead of its registers" [$inst getName] $arrival [expr {$wanted + $macro_clock_offset - $arrival}]]
 }
+
+# clock gates on late or early tree nets
+# the tree builder balances a gate's clock pin by its estimate of the delay behind it. Gates
+# that share a tree net which ends up late (groups of BIST registers, 25 to 35 ps after the
+# mean once routed) clock all their registers late. Each gate whose registers all lie
+# past the aim moves to the free tree's net nearby whose arrival differs by that much;
+# nets that feed macros are left out, since those run ahead on purpose.
+set clock_root [[$block findBTerm clk_core] getNet]
+set free_nets {}
+set core_tree_nets [dict create]
+foreach net [tree_nets $clock_root {BUF*}] {
+    dict set core_tree_nets [$net getName] 1
+    set feeds_macro 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] || [string match *_clock_buffer [[$iterm getInst] getName]]} {
+            set feeds_macro 1
+        }
+    }
+    if {!$feeds_macro} {
+        lappend free_nets [list $net [net_arrival $net]]
+    }
+}
+set register_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+proc gate_offsets {gate mean} {
+    set offsets {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet] {BUF*}] {
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set master [[[$load getInst] getMaster] getName]
+            if {[string match DFF* $master] || [string match SDF* $master]} {
+                lappend offsets [expr {[get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise] - $mean}]
+            }
+        }
+    }
+    return $offsets
+}
+set moved_gates [dict create]
+foreach gate $clock_gates {
+    # gates of the other clocks stay where they are
+    set input_net [[$gate findITerm CLK] getNet]
+    if {$input_net eq "NULL" || ![dict exists $core_tree_nets [$input_net getName]]} continue
+    set offsets [gate_offsets $gate $register_mean]
+    if {![llength $offsets]} continue
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    if {$earliest <= $gate_trim_aim && $latest >= -$gate_trim_aim} continue
+    set excess [expr {($latest + $earliest) / 2}]
+    set input [$gate findITerm CLK]
+    set now [pin_arrival [get_pins "[$gate getName]/CLK"]]
+    lassign [$gate getLocation] gate_x gate_y
+    set source [nearest_tree_net $free_nets [expr {$now - $excess}] $gate_x $gate_y $gate_trim_window]
+    if {$source eq "NULL" || $source eq [$input getNet]} continue
+    set reached [lindex [lsearch -inline -index 0 $free_nets $source] 1]
+    if {abs($reached - ($now - $excess)) > abs($excess) / 2} continue
+    dict set moved_gates $gate [list [$input getNet] $excess]
+    $input disconnect
+    $input connect $source
+}
+estimate_parasitics -placement
+# a move whose new wire costs more than it gains is taken back
+set kept_moves 0
+dict for {gate entry} $moved_gates {
+    lassign $entry old_net excess
+    set offsets [gate_offsets $gate $register_mean]
+    set now [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2}]
+    if {abs($now) >= abs($excess)} {
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect $old_net
+    } else {
+        incr kept_moves
+    }
+}
+estimate_parasitics -placement
+puts [format "cts: %d of %d clock gates past %.0f ps moved to other tree nets (register mean %.1f ps)" \
+    $kept_moves [dict size $moved_gates] $gate_trim_aim $register_mean]
+
+# the tree's cells and gates keep their size and Vt from here on, since a repair that
+# resizes one moves every register behind it against the rest of the tree
+set kept_clock_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        $inst setDoNotTouch 1
+        incr kept_clock_cells
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            incr kept_clock_cells
+            break
+        }
+    }
+}
+puts "cts: $kept_clock_cells clock gates and tree buffers kept from resizing"
 
 # constraints behind the tree
 set ::clock_tree_built 1
