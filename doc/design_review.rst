@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by engineers who had no
-part in it. Each row below is a fault that was shown with a concrete failing
-case, the change made to the plan, and the run that covers it. Runs named
+Each row below is a fault found in the plan against the requirements, shown
+with a concrete failing case, the change made to the plan, and the run that
+covers it. Runs named
 ``test=NAME`` are entries of the top-level testbench. No requirement was eased.
 
 .. list-table::

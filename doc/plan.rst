@@ -207,6 +207,16 @@ each pipeline stage (its valid bit) and of each queue entry (its write). Every
 gate is opened by the synchronized reset, so every register sees the reset, and
 ``test_scan_en`` drives each gate's test enable.
 
+Sign-off holds every register on a port path to within 5% of the period (35.45 ps)
+of the mean clock arrival at those registers, at every corner, so the port budgets
+cannot be met by clocking the port registers late. The flow builds the tree from
+SLVT clock gates, moves gates whose registers all land more than 12 ps from the mean
+to another tree net, and then keeps the tree's cells from every later repair. The
+routed repair may delay a capture branch that still misses setup by a buffer in
+front of its gate or leaf buffer, but only within 28 ps of the mean (32 ps in a
+second pass), and ends by stepping the Vt of the leaf cells of branches more than
+22 ps from the mean (run record "Port skew: the clock tree at the port registers").
+
 All registers but those of the reset synchronizers have a synchronous reset or
 none, because the scan flip-flops have no asynchronous reset. The handshake
 outputs ``pairN_ready``, ``import_ready`` and ``drain_valid`` are ANDed with the
