@@ -365,3 +365,53 @@ are ``make place`` on the committed flow.
      - 0
      -
      - :doc:`signoff_closing`
+   * - SLVT gates before the tree, tree kept from repairs
+     - 5
+     - routed repair
+     - -16.8 (flow, drain stall to clock gate enables)
+     -
+     - +4.6
+     -
+     -
+     -
+     - :doc:`port_skew`
+   * - gates moved off late tree nets
+     - 5
+     - final
+     - -23.9 (flow, same paths)
+     - -201.6
+     - +5.3
+     -
+     - 0
+     -
+     - :doc:`port_skew`
+   * - delay buffers, extra repair round
+     - 5
+     - final
+     - -42.0 (flow, bank 2 accumulate loop, 401 ps slew)
+     - -627.2
+     - +5.4
+     -
+     -
+     -
+     - :doc:`port_skew`
+   * - last round without sizing down
+     - 5
+     - final
+     - -1.36 (flow, drain stall)
+     - -3.2
+     - +5.4
+     -
+     - 0
+     -
+     - :doc:`port_skew`
+   * - second pass and trim further up (28b6ee1)
+     - 5
+     - final
+     - +0.80 (flow)
+     - 0
+     - +5.4
+     -
+     - 0
+     -
+     - :doc:`port_skew`
