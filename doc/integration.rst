@@ -165,7 +165,7 @@ arrivals below are measured on the routed layout from the edge at the clock
 source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin.
 
-.. list-table:: Mean clock arrival at the registers (ps), layout of commit b622c74
+.. list-table:: Mean clock arrival at the registers (ps), layout of commit 5e99975
    :header-rows: 1
 
    * - clock
@@ -173,9 +173,9 @@ pin.
      - TT
      - FF
    * - ``clk_core``
-     - 414.8
-     - 316.6
-     - 260.8
+     - 406.4
+     - 309.5
+     - 254.3
    * - ``clk_fabric``
      - 137.9
      - 99.0
@@ -263,7 +263,7 @@ of cycles with each enable high. ``power/`` holds each window's activity
 start), each power report (``*_power.txt``), the figures (``figures.json``) and the
 check's summary.
 
-.. list-table:: Power at TT, from ``make views`` on the final layout of commit b622c74 (DEF sha256 9fbcb065)
+.. list-table:: Power at TT, from ``make views`` on the final layout of commit 5e99975 (DEF sha256 83d57544)
    :header-rows: 1
 
    * - run
@@ -277,25 +277,25 @@ check's summary.
    * - idle
      - Clocks run and the ports are open, but no pair or import transfer is offered. ``drain_ready`` is high and no drain runs.
      - 226.6 to 1,644.6
-     - 9.26
+     - 9.32
      - 3.00
-     - 12.26
+     - 12.32
      - 8.1%
      - 7.2%
    * - quarter
      - One pair result every other core cycle, on the four pair ports in turn, to random slots. There is no import or drain traffic.
      - 262.0 to 1,680.0
-     - 35.82
+     - 36.01
      - 14.41
-     - 50.23
+     - 50.42
      - 31.4%
      - 29.4%
    * - sustained
      - Every pair port and the import port offer a transfer each cycle, with slots spread uniformly, and drains stream with ``drain_ready`` high. The block retires 0.76 updates per bank per cycle.
      - 403.8 to 1,821.8
-     - 114.24
+     - 114.73
      - 56.60
-     - 170.84
+     - 171.33
      - 100%
      - 100%
 
@@ -310,13 +310,13 @@ Static IR drop
 
 The sign-off ir check solves the static drop of each rail on the routed grid at
 the power of the sustained workload, taken at the 0.70 V typical supply, with the
-strap pieces under the bump pads as the only sources. The check alone was run on
-the layout of the Power table in the closing whole sign-off run, where it took 175 mW
-in all.
+strap pieces under the bump pads as the only sources. The check was run on the
+layout of the Power table in the whole sign-off run of commit 5e99975, where it took
+175 mW in all.
 The drop is linear in the load, so the figures at 1.25 times that load are scaled
 from it.
 
-.. list-table:: Static IR drop, sign-off ir check of the closing whole run (commit b622c74)
+.. list-table:: Static IR drop, sign-off ir check of the whole run of commit 5e99975
    :header-rows: 1
 
    * - rail
@@ -325,22 +325,21 @@ from it.
      - limit at 1.25 times sustained
      - share of that limit
    * - VDD
-     - 10.5 mV (1.50%)
-     - 13.1 mV (1.88%)
+     - 9.97 mV (1.42%)
+     - 12.5 mV (1.78%)
      - 3%
-     - 63%
+     - 59%
    * - VSS
-     - 10.2 mV (1.46%)
-     - 12.8 mV (1.82%)
+     - 9.58 mV (1.37%)
+     - 12.0 mV (1.71%)
      - 3%
-     - 61%
+     - 57%
 
-The worst point of VDD is at (176.4, 34.3) um, beside the clock buffer of a macro of
-bank 3, and that of VSS at (156.5, 54.5) um, in the column of bank 2. The
-specification's limit of 3% per rail at 1.25 times the sustained power holds for the
-whole supply path, and the drops of the levels add. The block takes 63% of it on VDD
-and 61% on VSS, so the bumps, the package and the levels above must keep their own
-drop at that load within 1.12% (7.8 mV) on VDD and 1.18% (8.3 mV) on VSS.
+The worst point of VDD is at (176.5, 34.3) um, beside the clock buffer of a macro of
+bank 3, and that of VSS at (121.9, 27.0) um, at a leaf clock buffer in the south half. The specification's limit of 3% per rail at 1.25 times the sustained power
+holds for the whole supply path, and the drops of the levels add. The block takes 59%
+of it on VDD and 57% on VSS, so the bumps, the package and the levels above must keep
+their own drop at that load within 1.22% (8.5 mV) on VDD and 1.29% (9.0 mV) on VSS.
 
 Estimates
 ---------

@@ -214,8 +214,8 @@ SLVT clock gates, moves gates whose registers all land more than 12 ps from the 
 to another tree net, and then keeps the tree's cells from every later repair. The
 routed repair may delay a capture branch that still misses setup by a buffer in
 front of its gate or leaf buffer, but only within 28 ps of the mean (32 ps in a
-second pass), and ends by stepping the Vt of the leaf cells of branches more than
-22 ps from the mean (run record "Port skew: the clock tree at the port registers").
+second pass), and steps the Vt of the leaf cells of branches more than 22 ps from
+the mean (run record "Port skew: the clock tree at the port registers").
 
 All registers but those of the reset synchronizers have a synchronous reset or
 none, because the scan flip-flops have no asynchronous reset. The handshake

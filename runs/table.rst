@@ -353,7 +353,7 @@ are ``make place`` on the committed flow.
      - +7.9 (FF)
      -
      - 0
-     - 20,598 cells
+     - 20,598 (cell area)
      - :doc:`signoff_closing`
    * - LVT swap of the capture register (5dc5a9d)
      - 5
@@ -415,3 +415,13 @@ are ``make place`` on the committed flow.
      - 0
      -
      - :doc:`port_skew`
+   * - whole sign-off run (5e99975)
+     - 5
+     - sign-off
+     - +2.0 (sign-off, ``drain_ready`` to a drain clock gate's enable); port skew within -18.7 and +27.7 of the mean
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 20,618 (cell area)
+     - :doc:`signoff_clock_tree`

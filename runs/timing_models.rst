@@ -297,3 +297,9 @@ clocks tighter than the block, never looser.
 The comparison was repeated on the closing layout of commit b622c74 (DEF sha256
 9fbcb065): 69 arcs, largest difference 2.8 ps as the top reads the models, with the
 mean arrival of ``clk_core`` at 414.8, 316.6 and 260.8 ps at SS, TT and FF.
+
+It was repeated once more on the layout of commit 5e99975 (DEF sha256 83d57544), whose
+views came from ``make signoff`` in a fresh clone (the script run by hand on those
+views): 69 arcs, largest difference 2.8 ps as the top reads the models, with the mean
+arrival of ``clk_core`` at 406.4, 309.5 and 254.3 ps at SS, TT and FF, and of
+``clk_fabric`` unchanged at 137.9, 99.0 and 77.4 ps.

@@ -12,17 +12,19 @@ slots in 20 `fakeregfile_128x64` macros.
 
 ![layout of facc: macros in blue along the south half, the five bank channels between them, the north band of standard cells under the pins](doc/images/facc_layout.png)
 
-The picture shows the floorplan and placement of the closing layout (commit b622c74),
+The picture shows the floorplan and placement of the layout of commit 5e99975,
 without wires: the 20 macros in five bank columns along the south half, the bank
 channels between the macro pairs, and the north band of port, drain, AHB and control
 logic under the 1,230 north pins.
 
-**Status: not signed off.** The closing whole sign-off run (commit b622c74) passed 26
-checks and failed two: slack, by 0.125 ps at SS on one port path, and clocks, on the
-port skew at SS of 52 registers (45.3 ps against 35.45 ps). The slack miss is closed on
-the current layout by a scripted ECO step and a sign-off run of slack and electrical
-alone; the port skew is open, and no whole run has been made on the current layout. The
-misses are listed in `signoff/pending`.
+**Status: not signed off.** The whole sign-off run of commit 5e99975 (`make signoff`
+in a fresh clone, recorded) passed every check of the design: 27 checks pass, slack 63
+of 63 with +2.0 ps of setup and +4.6 ps of hold at worst, and the port skew, which
+failed the closing run, within -18.7 and +27.7 ps of the mean at SS against 35.45 ps.
+Its verdict is still SIGNOFF FAIL, because the clock check counts the two pending rows
+of that port skew, under which nothing failed any more, as failures. The rows are
+removed in the commit after it; a whole run of a commit without them has not been made,
+so no run has yet ended SIGNOFF PASS. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -34,63 +36,64 @@ limits as a goal.
 
 ## Targets and results
 
-Figures come from the closing whole sign-off run, `make signoff` in a fresh clone at
-commit b622c74 with `--record` (its row is `runs/signoff.csv`, its excerpts
-`runs/signoff_closing.rst`), from the project's own checks on the same final netlist,
-and from `make views` on the same layout. The current commit adds one LVT swap on that
-layout, judged by sign-off slack and electrical alone.
+Figures come from the whole sign-off run of commit 5e99975, `make signoff` in a fresh
+clone with `--record` (its row is `runs/signoff.csv`, its excerpts
+`runs/signoff_clock_tree.rst`), from the project's own checks on the same final netlist
+(run beside it), and from `make views` in the same clone. Later commits change only
+documents and `signoff/pending`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 709 ps | b622c74: 61 of 63 slack items; func and scan_capture miss by 0.125 ps at SS on `drain_ready` to `u_drain.busy`, every other path met (accumulate loop +14.1 ps, import inputs +3.5 ps, macro read +83.8 ps); hold +7.9 ps at FF. Current commit: 63 of 63 | sign-off slack |
-| clock tree and port skew | port registers within 5% of the period of the mean at every corner | b622c74: 22 of 24; at SS 52 registers up to 45.3 ps after the mean (limit 35.45 ps) | sign-off clocks |
-| electrical limits | slew at most 320 ps | met at every corner (19 of 19) at b622c74 and at the current commit | sign-off electrical |
+| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +2.0 ps at SS in func and scan_capture (`drain_ready` to a drain clock gate's enable), TNS 0; accumulate loop +9.6 ps, macro read +92.3 ps, crossings +98.3 ps; hold +24.1 ps at SS, +4.6 ps at FF | sign-off slack |
+| clock tree and port skew | port registers within 5% of the period of the mean at every corner | every register within -18.7 and +27.7 ps of the mean at SS (limit 35.45 ps), -14.7 to +20.9 ps at FF; the check fails only on its two stale pending rows | sign-off clocks |
+| electrical limits | slew at most 320 ps | met at every corner (19 of 19) | sign-off electrical |
 | OCV and uncertainty | 5%, 21 ps setup, 8 ps hold | in the SDC | sign-off sdc |
 | sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | testbench `test=sustained`, sign-off bench |
-| SLVT share | at most 35% of cells | 7.88% (8,863 of 112,494) | `make check-slvt` |
+| SLVT share | at most 35% of cells | 8.01% (9,017 of 112,627) | `make check-slvt` |
 | flops behind clock gates | at least 92% | 96.03% (29,713 of 30,941) | `make check-gating` |
-| idle power | at most 15% of full load | 8.1% (9.26 of 114.24 mW standard-cell power, TT, final SPEF); 9.0% by the check's own extraction | `make views`, `make check-power` |
-| quarter-load power | at most 40% of full load | 31.4% (35.82 of 114.24 mW); 32.1% by the check's own extraction | `make views`, `make check-power` |
+| idle power | at most 15% of full load | 8.1% (9.32 of 114.73 mW standard-cell power, TT, final SPEF); 8.2% by the check's own extraction | `make views`, `make check-power` |
+| quarter-load power | at most 40% of full load | 31.4% (36.01 of 114.73 mW); 31.5% by the check's own extraction | `make views`, `make check-power` |
 | macro power | 3.0 mW each at full rate, 0.15 mW idle | 56.6 mW sustained, 14.4 mW quarter, 3.0 mW idle for 20 macros, by that model (estimates) | `make views` |
-| static IR drop per rail | at most 2.4% at the sustained workload (3% at 1.25 times) | 1.50% on VDD (10.5 mV), 1.46% on VSS (10.2 mV) at 175 mW; 1.88% and 1.82% at 1.25 times | sign-off ir |
+| static IR drop per rail | at most 2.4% at the sustained workload (3% at 1.25 times) | 1.42% on VDD (9.97 mV), 1.37% on VSS (9.58 mV) at 175 mW; 1.78% and 1.71% at 1.25 times | sign-off ir |
 | scan | 32 chains, shift through every chain | 32 chains, 30,937 flops (lengths 161 to 993), 2,919 shifted bits correct, and again after a capture with the scan enable's idle cycles asserted | `make check-scan` |
 | no unknown control output after reset | none | none, on RTL and the final netlist | `make check-reset-x` |
 | MBIST | passes in simulation on the final netlist | passes, with the macro fault found | sign-off gatesim |
 | routing | no violation | 0 router markers; sign-off routing, DRC and LVS pass | sign-off routing, drc, lvs |
 | reset and clock crossings | every crossing listed with its scheme | pass (17 of 17) | sign-off crossings |
 | equivalence | final netlist equal to synthesis and RTL | equal (sign-off equiv and rtl, and the project's own proof) | sign-off equiv and rtl, `make equivalence` |
-| coverage, mutants | 90% lines and branches; mutants caught as the specification's limits require | 99.8% lines and branches; sign-off mutants pass, 30 of 30 caught with the extra bench, survivor 108 (equivalent) by the design's own bench | sign-off coverage and mutants |
+| coverage, mutants | 90% lines and branches; mutants caught as the specification's limits require | 99.8% lines and branches; sign-off mutants pass, survivor 108 (equivalent, see the plan) by the design's own bench | sign-off coverage and mutants |
 
 The DRC check ran the deck on 84 of the die's 420 windows, as the sign-off command
 samples it. The macro view is typical only, so macro paths, macro power, total power and
-IR drop are estimates. The own power check, which extracts its own parasitics, reads
-19% less standard-cell power than `make views` with the final SPEF; the cause was not
-found.
+IR drop are estimates. The worst setup paths (the drain's stall to its clock gates'
+enables, +2.0 ps, and the accumulate loop, +9.6 ps) lie within 10 ps of zero; the
+port-skew window leaves the drain's gates no later clock than they have.
 
 ### Closed in this round
 
-- Import setup at SS: the flow's two-corner sessions take a port reference register on
-  the pessimistic side of the mean at each corner, read the extracted wires before the
-  constraints, and rebuild the hold buffers of late input paths from SLVT cells. The
-  import inputs went from -2.9 ps to +3.5 ps at sign-off (`runs/import_setup.rst`).
-- Slew: the ECO repairs on extracted wires and sizes up any driver still over a limit;
-  no pin is over at any corner (`runs/eco_limits.rst`).
-- Exceptions: the two-cycle path of `test_scan_en` is asserted in the testbench (static
-  low in every functional run) and in the scan simulation (no clock edge within one core
-  period of an enable change, seen to fail without the idle cycle); the protocol is in
-  the integration notes.
-- Mutants 6, 21 and 110 are caught by new tests; 108 is argued equivalent in the plan,
-  section Mutants left alive.
-- Record: the closing run wrote `runs/signoff.csv`.
+- Port skew (sign-off clocks): the tree is built from SLVT clock gates, gates whose
+  registers land far from the mean move to another tree net, and the tree is kept from
+  every later repair; the routed repair may delay a capture branch only within 28 ps of
+  the mean (32 ps in a second pass), and a Vt trim evens out the branches past 22 ps.
+  At SS the registers went from 52 over the limit (worst +45.3 ps) to none (worst
+  +27.7 ps) with slack still met (`runs/port_skew.rst`).
+- The last repair round sizes no cell down, after one that did left a register output
+  at 401 ps of slew; drivers over a limit are sized again after it.
+- Power check: its own extraction never reached the power report, which counted pin
+  loads alone (the 19% gap of the closing run). It now reads the extraction back and
+  fails when drivers lack wires, seen to fail on a SPEF with one net
+  (`runs/power_check.rst`); it now reads 1.6% below `make views`.
+- Timing models re-checked on the new layout: 69 arcs within 2.8 ps
+  (`runs/timing_models.rst`); integration notes updated with its clock arrivals, power
+  and IR drop.
 
 ### Open
 
-- Port skew at SS (sign-off clocks): 52 registers up to 45.3 ps after the mean. Not yet
-  attempted.
-- The current layout (LVT swap) has had slack and electrical only; a whole run on it is
-  needed for sign-off.
-- The power check and `make views` disagree on standard-cell power by 19%.
-- The landing checks (`.ci/run`) were measured only in part, see Building.
+- No whole run has ended SIGNOFF PASS. The run of 5e99975 failed only on the stale
+  pending rows, which are removed; the next whole run, and then the release run with
+  `--release`, the design-review rows tied to it and the tag `v1.0`, remain.
+- The landing checks' time: 2,328 s in CI at commit fc4d7a6; the early check now runs
+  beside the flow, which should take off most of its 829 s, not yet measured.
 
 ## Documents
 
@@ -117,14 +120,10 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
 
-The landing checks took 3,624 s in CI when every step ran in turn. They now run the
-function checks (four jobs) beside the flow and the layout checks beside equivalence and
-the floorplan rules. A rehearsal of `.ci/run` in a fresh clone with an empty HOME, run
-beside the closing sign-off, measured the flow at 1,282 s with the function checks
-(561 s, passed) beside it, equivalence at 52 s and the floorplan rules at 46 s (the early check, run apart on the
-current layout at two jobs, took 829 s and passed); a memory
-guard then stopped its layout checks six minutes in, to protect the sign-off run, so the
-whole time was not measured: it is at least 23 minutes plus the layout checks.
+The landing checks took 2,328 s in CI at commit fc4d7a6. They run the function checks
+(four jobs) beside the flow, the early constraint check (two jobs) beside the flow from
+the placement on, and the routed layout's checks beside equivalence and the floorplan
+rules. The time with the early check moved has not been measured yet.
 
 `make signoff SIGNOFF_ARGS=--record` writes the run's row of `runs/signoff.csv`, which
 is then committed.
