@@ -62,11 +62,11 @@ signoff_step() {
 }
 
 # the function checks need no layout, so they run beside the flow, and the early check
-# reads the placement, so it runs beside the rest of the flow
+# reads the placement and the macro's liberty, so it runs beside the rest of the flow
 rm -f "$out"/*.status
 run_step function signoff_step function "$function_jobs" --only lock,design,bench,coverage,mutants &
 function_job=$!
-step placement make THREADS="$threads" place
+step placement make THREADS="$threads" place macro-lib
 run_step early signoff_step early 2 --early build/facc/place/facc.def &
 early_job=$!
 step flow make THREADS="$threads" route final macro-lib
