@@ -425,3 +425,13 @@ are ``make place`` on the committed flow.
      - 0
      - 20,618 (cell area)
      - :doc:`signoff_clock_tree`
+   * - whole sign-off run that passes (12ce57e), recorded
+     - 5
+     - sign-off
+     - +2.0 (sign-off, ``drain_ready`` to a drain clock gate's enable); port skew within -18.7 and +27.7 of the mean
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 20,618 (cell area)
+     - :doc:`signoff_pass`

@@ -12,19 +12,17 @@ slots in 20 `fakeregfile_128x64` macros.
 
 ![layout of facc: macros in blue along the south half, the five bank channels between them, the north band of standard cells under the pins](doc/images/facc_layout.png)
 
-The picture shows the floorplan and placement of the layout of commit 5e99975,
-without wires: the 20 macros in five bank columns along the south half, the bank
-channels between the macro pairs, and the north band of port, drain, AHB and control
-logic under the 1,230 north pins.
+The picture shows the floorplan and placement of the final layout, without wires: the
+20 macros in five bank columns along the south half, the bank channels between the
+macro pairs, and the north band of port, drain, AHB and control logic under the 1,230
+north pins. It was drawn from the layout of commit 5e99975, whose final DEF is the one
+that every later whole run rebuilt (sha256 83d57544).
 
-**Status: not signed off.** The whole sign-off run of commit 5e99975 (`make signoff`
-in a fresh clone, recorded) passed every check of the design: 27 checks pass, slack 63
-of 63 with +2.0 ps of setup and +4.6 ps of hold at worst, and the port skew, which
-failed the closing run, within -18.7 and +27.7 ps of the mean at SS against 35.45 ps.
-Its verdict is still SIGNOFF FAIL, because the clock check counts the two pending rows
-of that port skew, under which nothing failed any more, as failures. The rows are
-removed in the commit after it; a whole run of a commit without them has not been made,
-so no run has yet ended SIGNOFF PASS. Release 1.0 has not been made.
+**Status: signed off.** The whole sign-off run of commit 12ce57e (`make signoff` in a
+fresh clone with an empty build folder, recorded) ended `SIGNOFF PASS facc: 28 passed`,
+and every own check passed on its final netlist (`runs/signoff_pass.rst`).
+`signoff/pending` is empty. Release 1.0, the run with the release bars from a second
+fresh clone, follows.
 
 ## RTL freeze
 
@@ -36,16 +34,16 @@ limits as a goal.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 5e99975, `make signoff` in a fresh
+Figures come from the whole sign-off run of commit 12ce57e, `make signoff` in a fresh
 clone with `--record` (its row is `runs/signoff.csv`, its excerpts
-`runs/signoff_clock_tree.rst`), from the project's own checks on the same final netlist
-(run beside it), and from `make views` in the same clone. Later commits change only
-documents and `signoff/pending`.
+`runs/signoff_pass.rst`), from the project's own checks on the same final netlist (run
+beside it by `make signoff`), and from `make views` of the same layout (final DEF sha256
+83d57544, the same in the runs of 5e99975 and 12ce57e).
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +2.0 ps at SS in func and scan_capture (`drain_ready` to a drain clock gate's enable), TNS 0; accumulate loop +9.6 ps, macro read +92.3 ps, crossings +98.3 ps; hold +24.1 ps at SS, +4.6 ps at FF | sign-off slack |
-| clock tree and port skew | port registers within 5% of the period of the mean at every corner | every register within -18.7 and +27.7 ps of the mean at SS (limit 35.45 ps), -14.7 to +20.9 ps at FF; the check fails only on its two stale pending rows | sign-off clocks |
+| clock tree and port skew | port registers within 5% of the period of the mean at every corner | every register within -18.7 and +27.7 ps of the mean at SS (limit 35.45 ps), -14.7 to +20.9 ps at FF; clock slew 40.6 ps at TT (limit 60) | sign-off clocks (24 of 24) |
 | electrical limits | slew at most 320 ps | met at every corner (19 of 19) | sign-off electrical |
 | OCV and uncertainty | 5%, 21 ps setup, 8 ps hold | in the SDC | sign-off sdc |
 | sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | testbench `test=sustained`, sign-off bench |
@@ -71,6 +69,10 @@ port-skew window leaves the drain's gates no later clock than they have.
 
 ### Closed in this round
 
+- A whole run passes: `make signoff` of commit 12ce57e from a fresh clone ended
+  SIGNOFF PASS, recorded, with `make check-slvt`, `check-gating`, `check-power`,
+  `check-scan`, `check-reset-x` and `make equivalence` passing on its final netlist
+  (`runs/signoff_pass.rst`).
 - Port skew (sign-off clocks): the tree is built from SLVT clock gates, gates whose
   registers land far from the mean move to another tree net, and the tree is kept from
   every later repair; the routed repair may delay a capture branch only within 28 ps of
@@ -83,17 +85,25 @@ port-skew window leaves the drain's gates no later clock than they have.
   loads alone (the 19% gap of the closing run). It now reads the extraction back and
   fails when drivers lack wires, seen to fail on a SPEF with one net
   (`runs/power_check.rst`); it now reads 1.6% below `make views`.
-- Timing models re-checked on the new layout: 69 arcs within 2.8 ps
-  (`runs/timing_models.rst`); integration notes updated with its clock arrivals, power
-  and IR drop.
+- Timing models re-checked on the final layout: 69 arcs within 2.8 ps
+  (`runs/timing_models.rst`); integration notes carry its clock arrivals, power and
+  IR drop.
+- Landing checks: the early check failed in CI on the macro's Liberty, which the
+  placement step did not yet write; the placement step now writes it (12ce57e), and
+  the early check then passed on a fresh clone's placement in 872 s at two jobs.
 
 ### Open
 
-- No whole run has ended SIGNOFF PASS. The run of 5e99975 failed only on the stale
-  pending rows, which are removed; the next whole run, and then the release run with
-  `--release`, the design-review rows tied to it and the tag `v1.0`, remain.
-- The landing checks' time: 2,328 s in CI at commit fc4d7a6; the early check now runs
-  beside the flow, which should take off most of its 829 s, not yet measured.
+- Release 1.0: the second fresh-clone `make signoff` with the release bars, the
+  design-review rows tied to it and the tag `v1.0`.
+- Weaknesses: the drain's stall paths (`drain_ready` to the drain clock gates'
+  enables, +2.0 ps) and the accumulate loop (+9.6 ps) lie within 10 ps of zero at SS;
+  the port-skew window leaves the drain's gates no later clock. Macro timing, macro
+  power, total power and IR drop rest on the macro's typical-only view and are
+  estimates. DRC ran on 84 of 420 windows, as the sign-off command samples it.
+- The landing checks' time with the early check beside the flow is not yet measured
+  in a passing CI run; the CI run of 320898b ran every step in 2,062 s, with the early
+  check failing after 20 s on the missing Liberty.
 
 ## Documents
 
@@ -120,10 +130,13 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
 
-The landing checks took 2,328 s in CI at commit fc4d7a6. They run the function checks
-(four jobs) beside the flow, the early constraint check (two jobs) beside the flow from
-the placement on, and the routed layout's checks beside equivalence and the floorplan
-rules. The time with the early check moved has not been measured yet.
+The landing checks ran every step in 2,062 s in the CI run of commit 320898b, whose
+early check failed after 20 s on the macro's missing Liberty (fixed in 12ce57e; on a
+fresh clone of 12ce57e that check took 872 s at two jobs, beside the flow's 1,017 s).
+They run the function checks (four jobs) beside the flow, the early constraint check
+(two jobs) beside the flow from the placement on, and the routed layout's checks beside
+equivalence and the floorplan rules. Before the early check moved beside the flow they
+took 2,328 s (commit fc4d7a6).
 
 `make signoff SIGNOFF_ARGS=--record` writes the run's row of `runs/signoff.csv`, which
 is then committed.
