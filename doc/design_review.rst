@@ -5,98 +5,122 @@ Each row below is a fault found in the plan against the requirements, shown
 with a concrete failing case, the change made to the plan, and the run that
 covers it. Runs named
 ``test=NAME`` are entries of the top-level testbench. No requirement was eased.
+The last column names the check of the release run (``make signoff`` with
+``--release`` in a fresh clone of commit 12ce57e, which ended SIGNOFF PASS, record
+``runs/signoff_release.rst``) that ran that test or run, and its outcome there. The
+sign-off command's ``bench`` runs the testbench on RTL and ``gatesim`` on the
+synthesized and final netlists; the reset-X check is the project's own, run beside
+it by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 10 30 14
+   :widths: 5 33 8 26 14 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - in the release run
    * - R1
      - A drain that read rows 0 to 127 of bank 0 first, with priority, held bank 0 for 128 cycles. Its queues filled and every port blocked, giving 0.10 to 0.12 updates per bank per cycle against 0.65.
      - serious
      - The drain reads row r of every bank and then row r+1, so each bank gives up one slot in ``NUM_BANKS``. Each atom carries its slot.
      - ``test=sustained`` (throughput figure with the drain streaming), ``test=drain`` (order check)
+     - bench ``test=sustained``, ``test=drain``; gatesim on both netlists: passed
    * - R2
      - The throughput model was one cycle optimistic. A credit taken for a push at E1 returns for a push at E4 at the earliest, and two-entry queues then give 0.57 to 0.69.
      - serious
      - Three entries for each port at each bank, and the loop length is stated. The cycle model gives 0.74 at a loop of three cycles and 0.70 at six.
      - ``test=sustained``, ``test=directed`` (every queue full, every credit at zero)
+     - bench ``test=sustained``, ``test=directed``: passed
    * - R3
      - With ``drain_ready`` registered before any logic, the output register loaded a new atom over one not yet taken, and a buffer sized to the issue latency alone was one or two entries short. Those rows were already zero, so their sums were lost.
      - serious
      - ``drain_ready`` drives the output register's enable directly, and a read is issued only against a free buffer entry, counting reads in flight.
      - ``test=drain`` (``drain_ready`` low for 1 to 20 cycles, every atom once, totals conserved)
+     - bench ``test=drain``; gatesim on both netlists: passed
    * - R4
      - A pair offered to an idle port was lost, because the port's root gate was closed and its enable came from registers that had not yet seen valid.
      - serious
      - No register that can capture a handshake in the next cycle sits behind a root gate. Skid buffers and the import register are gated only at the leaf, by valid and ready.
      - ``test=directed`` (one pair on each port and one import after a long idle), on RTL and netlists
+     - bench ``test=directed`` (RTL); gatesim (synthesized and final netlists): passed
    * - R5
      - With port 2 idle and its gate closed, ``pair2_ready`` stayed high through a reset, so a pair was taken during reset. In four-state simulation ready and valid outputs stayed unknown after reset.
      - serious
      - The synchronized reset opens every clock gate, and the ready and valid outputs are ANDed with it.
      - ``test=reset_core``, ``test=reset_both``, the four-state simulation after reset
+     - bench ``test=reset_core``, ``test=reset_both``; the own reset-X check on RTL and the final netlist: passed
    * - R6
      - After a core reset alone, the core's scale went back to its default while the slave still read 24, and pairs were converted at the wrong scale.
      - serious
      - The fabric side copies its whole configuration each time ``CORE_BUSY`` falls, and the ports stay closed until the copy has arrived.
      - ``test=reset_core``
+     - bench ``test=reset_core``: passed
    * - R7
      - A counter read during a core reset started a handshake that the core never acknowledged, so ``ahb_hreadyout`` stayed low. A drain command written then ran later, during the memory clear.
      - serious
      - A synchronized ``CORE_BUSY`` makes every core-domain access end with ERROR and start no handshake, and nothing is queued.
      - ``test=reset_core``
+     - bench ``test=reset_core``: passed
    * - R8
      - BIST started in traffic or during a drain failed good macros or wrote stale sums after its clear, and a drain streamed March patterns as sums.
      - serious
      - A BIST start is taken only when the block is quiet and is otherwise refused with ``BIST_REFUSED``. BIST leaves every row at zero.
      - ``test=bist``
+     - bench ``test=bist`` and its run with a macro fault: passed
    * - R9
      - About 3.6 W/mm2 at full load scaled the drop measured on stock grids of this kit to about 3.7%, against 3%.
      - serious
      - The grid is sized from a drop budget for each layer group, with wide M8 and M9 straps and feeds over each bump. An IR estimate on the floorplan's grid with the bump map and regional power is made before the outline is fixed.
      - the early IR estimate (plan, section Power grid), then the sign-off IR check
+     - sign-off ir (VDD and VSS): passed
    * - R10
      - A pair with both halves for one bank could overflow a queue when its port held one credit for that bank.
      - minor
      - Two credits are needed when both halves go to one bank.
      - ``test=directed`` (both halves to one bank with one credit left), queue assertions
+     - bench ``test=directed`` with its queue assertions: passed
    * - R11
      - The estimate of the accumulate loop was optimistic.
      - minor
      - The budget was corrected to about 570 ps in LVT. The loop still closes.
      - placed timing at SS
+     - sign-off slack at SS (accumulate loop): passed
    * - R12
      - A macro clock offset of 60 ps at every corner cannot hold, since buffers at SS are about 1.7 times slower than at FF.
      - minor
      - The offset is stated for each corner and hold at FF is checked.
      - hold at FF at sign-off
+     - sign-off slack, hold at FF: passed
    * - S1
      - With the force scale at 2^40 and sums held, a fabric reset alone returned the fabric's scales to 0, the reset values were sent to the running core, and the next pairs were added at 2^0 to sums at 2^40.
      - serious
      - A fabric reset alone sends nothing. The core keeps its scales and closes the pair and import ports when it sees the fabric reset, and opens them only after ``CTRL.PORT_EN`` is written again.
      - ``test=reset_fabric``
+     - bench ``test=reset_fabric``: passed
    * - S2
      - An access that started in the two fabric cycles before the synchronized ``CORE_BUSY`` arrived raised a request that the core in reset never acknowledged, so the bus stalled, and an old drain command ran after the reset.
      - serious
      - When ``CORE_BUSY`` rises, a waiting access ends with ERROR and its request is withdrawn. After its reset the core takes a request only after it has seen the request low.
      - ``test=reset_core`` (access waiting when the reset starts)
+     - bench ``test=reset_core``: passed
    * - S3
      - The import port had one register and no queue or credits at the banks, so it either overwrote a word when a bank was busy or ran at half rate, and its grant had to cross the block within a cycle.
      - serious
      - The import has a two-entry skid buffer, a push register, and a two-entry credited queue at each bank, with the fence covering it. The flops are in the cell budget.
      - ``test=sustained``, ``test=directed`` (import after idle, import and pair to one slot)
+     - bench ``test=sustained``, ``test=directed``: passed
    * - S4
      - A fabric reset that fell while the core was capturing a scale write cleared the held data under the core's synchronized request, so the core could load a zero or mixed scale.
      - serious
      - The held data registers have no reset, and the fabric side reloads them only while its synchronized acknowledge is low.
      - ``test=reset_fabric`` (reset in each fabric cycle of a handshake)
+     - bench ``test=reset_fabric``: passed
    * - S5
      - BIST needed closed ports, but nothing closed them after the configuration arrived, so every BIST start was refused and ``test_bist_done`` never rose.
      - serious
      - ``CTRL.PORT_EN`` resets to 0 and gates the pair and import ports. BIST from either source is taken when the ports are closed, every accepted update is written and no drain runs.
      - ``test=bist`` (from the pin after reset, and from the slave)
+     - bench ``test=bist``: passed

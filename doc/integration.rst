@@ -165,7 +165,7 @@ arrivals below are measured on the routed layout from the edge at the clock
 source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin.
 
-.. list-table:: Mean clock arrival at the registers (ps), layout of commit 5e99975
+.. list-table:: Mean clock arrival at the registers (ps), final layout (DEF sha256 83d57544)
    :header-rows: 1
 
    * - clock
@@ -263,7 +263,7 @@ of cycles with each enable high. ``power/`` holds each window's activity
 start), each power report (``*_power.txt``), the figures (``figures.json``) and the
 check's summary.
 
-.. list-table:: Power at TT, from ``make views`` on the final layout of commit 5e99975 (DEF sha256 83d57544)
+.. list-table:: Power at TT, from ``make views`` in a fresh clone of commit 12ce57e (final DEF sha256 83d57544)
    :header-rows: 1
 
    * - run
@@ -311,12 +311,12 @@ Static IR drop
 The sign-off ir check solves the static drop of each rail on the routed grid at
 the power of the sustained workload, taken at the 0.70 V typical supply, with the
 strap pieces under the bump pads as the only sources. The check was run on the
-layout of the Power table in the whole sign-off run of commit 5e99975, where it took
+layout of the Power table in the whole sign-off run of commit 12ce57e, where it took
 175 mW in all.
 The drop is linear in the load, so the figures at 1.25 times that load are scaled
 from it.
 
-.. list-table:: Static IR drop, sign-off ir check of the whole run of commit 5e99975
+.. list-table:: Static IR drop, sign-off ir check of the whole run of commit 12ce57e
    :header-rows: 1
 
    * - rail

@@ -435,3 +435,13 @@ are ``make place`` on the committed flow.
      - 0
      - 20,618 (cell area)
      - :doc:`signoff_pass`
+   * - release run (12ce57e), second fresh clone, ``--release``
+     - 5
+     - sign-off
+     - +2.0 (sign-off); SIGNOFF PASS with the release bars, 29 checks
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 20,618 (cell area)
+     - :doc:`signoff_release`

@@ -18,11 +18,21 @@ macro pairs, and the north band of port, drain, AHB and control logic under the 
 north pins. It was drawn from the layout of commit 5e99975, whose final DEF is the one
 that every later whole run rebuilt (sha256 83d57544).
 
-**Status: signed off.** The whole sign-off run of commit 12ce57e (`make signoff` in a
-fresh clone with an empty build folder, recorded) ended `SIGNOFF PASS facc: 28 passed`,
-and every own check passed on its final netlist (`runs/signoff_pass.rst`).
-`signoff/pending` is empty. Release 1.0, the run with the release bars from a second
-fresh clone, follows.
+## Release 1.0
+
+**Release 1.0, signed off.** Its figures come from commit 12ce57e; the release commit,
+tagged `v1.0`, adds only documents to it. Two whole runs of 12ce57e, each in a fresh
+clone with an empty build folder, ended SIGNOFF PASS:
+
+- the recorded run, `make signoff SIGNOFF_ARGS=--record`: `SIGNOFF PASS facc: 28
+  passed` (`runs/signoff_pass.rst`);
+- the release run, `make signoff SIGNOFF_ARGS=--release` in a second clone:
+  `SIGNOFF PASS facc: 29 passed`, its figures equal to the record, 7,634 s
+  (`runs/signoff_release.rst`).
+
+Every own check and `make equivalence` passed on the same final netlist, every view of
+`make views` built in the second clone, and every row of the design review names the
+check of the release run that covers it, all passed. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -34,9 +44,10 @@ limits as a goal.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 12ce57e, `make signoff` in a fresh
+Figures come from the whole sign-off runs of commit 12ce57e, `make signoff` in a fresh
 clone with `--record` (its row is `runs/signoff.csv`, its excerpts
-`runs/signoff_pass.rst`), from the project's own checks on the same final netlist (run
+`runs/signoff_pass.rst`) and again in a second fresh clone with `--release`
+(`runs/signoff_release.rst`), which gave the same figures, from the project's own checks on the same final netlist (run
 beside it by `make signoff`), and from `make views` of the same layout (final DEF sha256
 83d57544, the same in the runs of 5e99975 and 12ce57e).
 
@@ -69,6 +80,9 @@ port-skew window leaves the drain's gates no later clock than they have.
 
 ### Closed in this round
 
+- Release 1.0: the second fresh-clone `make signoff` with the release bars ended
+  SIGNOFF PASS (`runs/signoff_release.rst`); the design review ties each row to it;
+  tag `v1.0`.
 - A whole run passes: `make signoff` of commit 12ce57e from a fresh clone ended
   SIGNOFF PASS, recorded, with `make check-slvt`, `check-gating`, `check-power`,
   `check-scan`, `check-reset-x` and `make equivalence` passing on its final netlist
@@ -94,8 +108,6 @@ port-skew window leaves the drain's gates no later clock than they have.
 
 ### Open
 
-- Release 1.0: the second fresh-clone `make signoff` with the release bars, the
-  design-review rows tied to it and the tag `v1.0`.
 - Weaknesses: the drain's stall paths (`drain_ready` to the drain clock gates'
   enables, +2.0 ps) and the accumulate loop (+9.6 ps) lie within 10 ps of zero at SS;
   the port-skew window leaves the drain's gates no later clock. Macro timing, macro
@@ -139,7 +151,9 @@ equivalence and the floorplan rules. Before the early check moved beside the flo
 took 2,328 s (commit fc4d7a6).
 
 `make signoff SIGNOFF_ARGS=--record` writes the run's row of `runs/signoff.csv`, which
-is then committed.
+is then committed. `make signoff SIGNOFF_ARGS=--release` applies
+the release bars and compares the run's figures with that row; the sign-off command
+refuses the two options in one run.
 
 `build/` is not committed. A stage is redone when the content of its inputs
 changes, so `make` rebuilds every result from committed files.
