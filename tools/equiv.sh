@@ -47,7 +47,7 @@ EOF
 )
 
 # reference from the rtl, without the scan outputs
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${EQUIV_DESCRIPTION:-design.json}")
 library_flags=
 library_list=
 for library in $libraries; do
