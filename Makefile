@@ -22,9 +22,9 @@ export PIN_ORDER_FILE := $(BUILD)/floorplan/pin_order.txt
 export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
-.PHONY: all synth floorplan place cts route eco final views picture early clean FORCE
+.PHONY: all synth floorplan place cts route eco final final-layout views picture early clean FORCE
 
-all: final views
+all: final views eco1 eco1-views
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -33,6 +33,8 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
+# the final database without the layout stream, for the landing checks
+final-layout: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v
 views: $(foreach suffix,gds lef v spef,$(VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_pin_order.txt $(VIEWS)/$(DESIGN)_scan_chains.txt \
 	$(VIEWS)/power/summary.txt
@@ -194,14 +196,132 @@ build/macro/fakeregfile_128x64.lib: checks/macro_liberty.py
 check:
 	THREADS=$(THREADS) scripts/check.sh
 
-# every level from a clean checkout, the whole sign-off and the own checks
-# a run that moves the main figures is made with SIGNOFF_ARGS=--record, and its row of
-# runs/signoff.csv is committed
+# every level from a clean checkout, the whole sign-off and the own checks: release 1.0
+# and then its ECO 1, one run at a time because each takes most of the memory
+# a run that moves the main figures is made with SIGNOFF_ARGS=--record, and its rows of
+# runs/signoff.csv are committed
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-release signoff-eco1
+signoff:
+	$(MAKE) signoff-release; release=$$?; \
+	$(MAKE) signoff-eco1; eco=$$?; \
+	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
+
 # the own checks read the same final netlist and run beside the sign-off command
-signoff: final views macro-lib
+signoff-release: final views macro-lib
 	{ $(MAKE) -k checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait; cat $(BUILD)/checks_log.txt; \
 	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/checks_status.txt)" = 0 ]
+
+# ECO 1: fault summary bits in STATUS and version 2, as a functional ECO on the 1.0 layout
+include tools/eco.mk
+# the patches apply to a copy under the ECO's build folder, so the committed sources and
+# every stage above still build release 1.0
+ECO1 := build/facc_eco1
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch
+ECO1_RTL_FILES := $(addprefix $(ECO1)/src/,$(RTL_FILES))
+ECO1_BENCH_FILES := $(addprefix $(ECO1)/src/,$(BENCH_FILES))
+ECO1_FINAL := $(foreach suffix,odb def v sdc lef spef,$(ECO1)/final/$(DESIGN).$(suffix))
+ECO1_VIEWS := $(ECO1)/views
+ECO1_VIEWS_WORK := $(ECO1)/views_work
+ECO1_SOURCES := $(wildcard rtl/*.sv model/*.sv tb/*.sv checks/*)
+
+.PHONY: eco1-src eco1-synth eco1-patch eco1-final eco1 eco1-views eco1-checks eco1-equivalence
+eco1-src: $(ECO1)/design.json
+eco1-synth: $(ECO1)/synth/$(DESIGN).v
+eco1-patch: $(ECO1)/patch/patch.tcl
+eco1-final: $(ECO1_FINAL)
+eco1: $(ECO1_FINAL) $(ECO1)/final/$(DESIGN).gds
+eco1-views: $(foreach suffix,gds lef v spef,$(ECO1_VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(ECO1_VIEWS)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(MODES),$(ECO1_VIEWS)/$(DESIGN)_$(mode).sdc) $(ECO1_VIEWS)/$(DESIGN)_pin_order.txt $(ECO1_VIEWS)/$(DESIGN)_scan_chains.txt \
+	$(ECO1_VIEWS)/power/summary.txt
+
+# patched sources and their design description
+$(ECO1)/stamps/sources.sha256: FORCE
+	$(call stamp,$@,$(ECO1_PATCHES) design.json $(ECO1_SOURCES) scripts/eco_sources.py,)
+
+$(ECO1)/design.json: $(ECO1)/stamps/sources.sha256
+	python3 scripts/eco_sources.py $(ECO1_PATCHES) --out $(ECO1)/src --design $@
+
+# synthesis of the patched rtl, with the same script and settings as the release
+$(ECO1)/stamps/synth.sha256: $(ECO1)/design.json FORCE
+	$(call stamp,$@,$(ECO1)/design.json $(ECO1_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(NUM_BANKS) $(SYNTH_TOOL))
+
+$(ECO1)/synth/$(DESIGN).v: BUILD := $(ECO1)
+$(ECO1)/synth/$(DESIGN).v: $(ECO1)/stamps/synth.sha256
+	rm -rf $(ECO1)/synth
+	mkdir -p $(ECO1)/synth
+	SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTH) > $(ECO1)/synth/log.txt 2>&1
+
+# functional patch: the cones of the registers whose data changed, proved complete
+$(ECO1)/stamps/patch.sha256: $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v FORCE
+	$(call stamp,$@,$(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v scripts/eco_patch.py $(ECO_DIFF) flow/config.tcl,$(EQUIV_TOOL))
+
+$(ECO1)/patch/patch.tcl: $(ECO1)/stamps/patch.sha256
+	THREADS=$(THREADS) $(ECO_DIFF) $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(ECO1)/patch > $(ECO1)/patch_log.txt 2>&1; \
+		status=$$?; cat $(ECO1)/patch_log.txt; exit $$status
+
+# the ECO stage on the released final database
+$(ECO1)/stamps/final.sha256: $(BUILD)/final/$(DESIGN).def $(ECO1)/patch/patch.tcl FORCE
+	$(call stamp,$@,$(foreach suffix,def spef,$(BUILD)/final/$(DESIGN).$(suffix)) $(ECO1)/patch/patch.tcl flow/eco1.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO1_FINAL) &: $(ECO1)/stamps/final.sha256
+	rm -rf $(ECO1)/final
+	mkdir -p $(ECO1)/final
+	ECO_DIR=$(ECO1) ECO_PATCH=$(ECO1)/patch/patch.tcl $(PNR) flow/eco1.tcl > $(ECO1)/eco_log.txt 2>&1
+
+$(ECO1)/final/klayout.lyt: $(ECO1)/final/$(DESIGN).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO1)/final --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(ECO1)/final/$(DESIGN).gds: $(ECO1)/final/$(DESIGN).def $(ECO1)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO1)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/final/gds_log.txt 2>&1
+
+# hand-off views of 1.1, made as those of 1.0
+$(ECO1_VIEWS)/$(DESIGN).%: $(ECO1)/final/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEWS_WORK)/inputs.sha256: $(foreach suffix,odb def spef,$(ECO1)/final/$(DESIGN).$(suffix)) FORCE
+	$(call stamp,$@,$(foreach suffix,odb def spef,$(ECO1)/final/$(DESIGN).$(suffix)) flow/views.tcl flow/mode_sdc.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO1_VIEWS)/$(DESIGN)_%.sdc: $(ECO1_VIEWS_WORK)/inputs.sha256
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO1) SIGNOFF_MODE=$* VIEW_FILE=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/mode_sdc.tcl > $(ECO1_VIEWS_WORK)/sdc_$*_log.txt 2>&1
+
+$(ECO1_VIEWS_WORK)/model.sdc: $(ECO1_VIEWS)/$(DESIGN)_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1_VIEWS)/$(DESIGN)_%.lib: $(ECO1_VIEWS_WORK)/model.sdc $(ECO1_VIEWS_WORK)/inputs.sha256
+	BUILD_DIR=$(ECO1) VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@ $(PNR) flow/views.tcl > $(ECO1_VIEWS_WORK)/lib_$*_log.txt 2>&1
+
+$(ECO1_VIEWS)/$(DESIGN)_pin_order.txt: $(VIEWS)/$(DESIGN)_pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the ECO adds no register, so the chains are those of the release
+$(ECO1_VIEWS)/$(DESIGN)_scan_chains.txt: $(VIEWS)/$(DESIGN)_scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEWS)/power/summary.txt: $(foreach suffix,v def spef,$(ECO1)/final/$(DESIGN).$(suffix)) $(CELL_MODELS) $(ECO1)/design.json $(SDC_FILES) \
+		checks/power.py checks/power.tcl checks/vcd_window.py checks/macro_liberty.py
+	@mkdir -p $(@D)
+	$(CHECK_ENV) python3 checks/power.py $< --def $(ECO1)/final/$(DESIGN).def --spef $(ECO1)/final/$(DESIGN).spef \
+		--bench-files $(ECO1_BENCH_FILES) --work $(ECO1_VIEWS_WORK)/power --keep $(@D) --models $(CELL_MODELS) > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# own checks and equivalence on the ECO's final netlist
+eco1-checks: $(ECO1)/design.json
+	$(MAKE) -k checks CHECK_NETLIST=$(ECO1)/final/$(DESIGN).v CHECK_DEF=$(ECO1)/final/$(DESIGN).def CHECKS_DIR=$(ECO1)/checks \
+		CHECK_DESCRIPTION=$(ECO1)/design.json
+
+eco1-equivalence: $(ECO1)/design.json
+	$(MAKE) equivalence BUILD=$(ECO1) EQUIV_DIR=$(ECO1)/equiv EQUIV_DESCRIPTION=$(ECO1)/design.json
+
+signoff-eco1: eco1 eco1-views macro-lib
+	{ $(MAKE) -k eco1-checks eco1-equivalence > $(ECO1)/checks_log.txt 2>&1; echo $$? > $(ECO1)/checks_status.txt; } & \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	wait; cat $(ECO1)/checks_log.txt; \
+	[ $$status -eq 0 ] && [ "$$(cat $(ECO1)/checks_status.txt)" = 0 ]

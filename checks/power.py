@@ -24,7 +24,8 @@ parser.add_argument("--def", dest="layout", default="", help="the layout that po
 parser.add_argument("--spef", default="", help="parasitics of the layout")
 parser.add_argument("--extract", action="store_true", help="extract parasitics from the layout's wires")
 parser.add_argument("--sdc", default="constraints/facc.sdc")
-parser.add_argument("--bench-files", nargs="+", help="the testbench's files, if not those of design.json")
+parser.add_argument("--bench-files", nargs="+", help="the testbench's files, if not those of the design description")
+parser.add_argument("--description", default="design.json", help="the design description")
 parser.add_argument("--work", default="build/checks/power")
 parser.add_argument("--keep", default="", help="folder that receives each run's window activity and power report")
 parser.add_argument("--jobs", type=int, default=3, help="runs side by side")
@@ -66,7 +67,7 @@ def read(path):
 # inputs
 bench_files = args.bench_files
 if not bench_files:
-    with open("design.json") as description:
+    with open(args.description) as description:
         bench_files = json.load(description)["bench"]["files"]
 inputs = [args.netlist, args.sdc] + bench_files + args.models
 inputs += [path for path in (args.layout, args.spef) if path]

@@ -9,6 +9,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="control outputs known after both resets, from an unknown start")
 parser.add_argument("design", nargs="?", help="a netlist; the RTL of design.json when left out")
+parser.add_argument("--description", default="design.json", help="the design description, for its RTL")
 parser.add_argument("--work", default="build/checks/reset_x")
 parser.add_argument("--models", nargs="+", default=[], help="cell and macro models")
 parser.add_argument("--simulate", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
@@ -20,7 +21,7 @@ if args.design:
     sources = [args.design]
     what = args.design
 else:
-    with open("design.json") as description:
+    with open(args.description) as description:
         sources = json.load(description)["files"]
     what = "RTL"
 missing = [path for path in sources + args.models + [bench] if not os.path.isfile(path)]
