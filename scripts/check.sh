@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: function, the flow at full size through detailed routing, the
 # early constraint check, the routed layout's checks, equivalence and the
-# floorplan rules. Every step runs; the last line counts them.
+# floorplan rules, for release 1.0 and for its ECO 1. Every step runs; the last line
+# counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,35 +53,50 @@ step() {
 
 # a signoff verdict line is required, and only PASS, OPEN or PARTIAL is taken
 signoff_step() {
-    local folder="$1"
-    local jobs="$2"
-    shift 2
-    signoff run signoff/facc.toml --out "$out/$folder" -j "$jobs" "$@" | tee "$out/$folder.txt"
+    local configuration="$1"
+    local folder="$2"
+    local jobs="$3"
+    shift 3
+    signoff run "signoff/$configuration.toml" --out "$out/$folder" -j "$jobs" "$@" | tee "$out/$folder.txt"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.txt"
 }
 
-# the function checks need no layout, so they run beside the flow, and the early check
-# reads the placement and the macro's liberty, so it runs beside the rest of the flow
+# the function checks need no layout, so they run beside the flow, those of the ECO's
+# patched sources after those of the release; the early check reads the placement and
+# the macro's liberty, so it runs beside the rest of the flow
+eco_function() {
+    make eco1-src && signoff_step facc_eco1 eco1_function "$function_jobs" --only lock,design,bench,mutants
+}
+
 rm -f "$out"/*.status
-run_step function signoff_step function "$function_jobs" --only lock,design,bench,coverage,mutants &
+{
+    run_step function signoff_step facc function "$function_jobs" --only lock,design,bench,coverage,mutants
+    run_step eco1_function eco_function
+} &
 function_job=$!
 step placement make THREADS="$threads" place macro-lib
-run_step early signoff_step early 2 --early build/facc/place/facc.def &
+run_step early signoff_step facc early 2 --early build/facc/place/facc.def &
 early_job=$!
-step flow make THREADS="$threads" route final macro-lib
+step flow make THREADS="$threads" route final-layout macro-lib
+step eco1_flow make THREADS="$threads" eco1-final
 wait "$function_job"
 judge_step function
+judge_step eco1_function
 
 # the layout's checks, equivalence and the floorplan rules read the same layout
 run_step equivalence make THREADS=2 equivalence &
 equivalence_job=$!
 run_step floorplan make floorplan-check &
 floorplan_job=$!
-run_step layout signoff_step layout "$threads" --only placement,macros,grid,routing,slack
-wait "$early_job" "$equivalence_job" "$floorplan_job"
-for name in early layout equivalence floorplan; do
+run_step eco1_equivalence make THREADS=2 eco1-equivalence &
+eco_equivalence_job=$!
+run_step eco1_layout signoff_step facc_eco1 eco1_layout 2 --only routing,frozen &
+eco_layout_job=$!
+run_step layout signoff_step facc layout "$threads" --only placement,macros,grid,routing,slack
+wait "$early_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job"
+for name in early layout equivalence floorplan eco1_layout eco1_equivalence; do
     judge_step "$name"
 done
 
