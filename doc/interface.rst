@@ -295,8 +295,8 @@ Registers
      - ``ID``
      - fabric
      - RO
-     - 0xFACC01nn
-     - ``[7:0]`` ``NUM_BANKS``, ``[15:8]`` version 1, ``[31:16]`` 0xFACC
+     - 0xFACC02nn
+     - ``[7:0]`` ``NUM_BANKS``, ``[15:8]`` version: 2 from revision 1.1 (1 in revision 1.0), ``[31:16]`` 0xFACC
    * - 0x004
      - ``CTRL``
      - fabric
@@ -332,7 +332,7 @@ Registers
      - core
      - RO, W1C on ``[5:4]``
      - 0
-     - ``[0]`` ``PORTS_OPEN``, ``[1]`` ``DRAIN_BUSY``, ``[2]`` ``BIST_BUSY``, ``[3]`` ``QUIET``, ``[4]`` ``BIST_REFUSED``, ``[5]`` ``DRAIN_REFUSED``, ``[6]`` ``BIST_DONE``, ``[7]`` ``BIST_FAIL``
+     - ``[0]`` ``PORTS_OPEN``, ``[1]`` ``DRAIN_BUSY``, ``[2]`` ``BIST_BUSY``, ``[3]`` ``QUIET``, ``[4]`` ``BIST_REFUSED``, ``[5]`` ``DRAIN_REFUSED``, ``[6]`` ``BIST_DONE``, ``[7]`` ``BIST_FAIL``; from revision 1.1: ``[8]`` ``RANGE_ANY``, ``[9]`` ``DROP_ANY`` (read only, 0 in revision 1.0)
    * - 0x028
      - ``RANGE_FLAGS``
      - core
@@ -386,6 +386,29 @@ is set from the end of the data phase of the write that starts a copy.
 ``QUIET`` is high when the ports are closed, every accepted update
 has been added and no drain runs. ``BIST_DONE`` and ``BIST_FAIL`` follow the pins
 ``test_bist_done`` and ``test_bist_fail``.
+
+``RANGE_ANY`` is high while any bit of ``RANGE_FLAGS`` is set, and ``DROP_ANY``
+while any bit of ``DROP_FLAGS`` is set, so one read of ``STATUS`` shows every
+fault. Each reads exactly as a read of its flags register in the same access
+would: it is set from the cycle in which a flag is set, stays set after a W1C
+write that leaves any flag set, is low once a W1C write has cleared every flag,
+and is low after a core reset. Writes to these bits are ignored.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID`` version
+     - changes at the ports and registers
+   * - 1.0
+     - 1
+     - first release
+   * - 1.1
+     - 2
+     - ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY``; the version in ``ID``. Made as a functional ECO on the 1.0 layout, with no change to the ports, their timing or the pin order.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -995,3 +995,55 @@ each. The mutants that the testbench once left alive are these.
      - a drain can start reading while an update from that source to a row read first is still
        queued, and the update then falls in the next drain
      - caught by ``test=drain`` since each pair port is made the last source at each bank
+
+ECO 1
+-----
+
+Revision 1.1 adds ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY`` and raises the
+version in ``ID`` to 2 (see the interface specification, section Revisions). It is
+made as a functional ECO on the released 1.0 layout. The committed RTL, model,
+testbench, constraints and flow scripts stay at 1.0, so ``make`` still rebuilds the
+1.0 database, and ECO 1 is a further stage on that database.
+
+The change is held as three patches in ``eco/eco1``: the RTL (the two OR reductions
+in the core register file's read multiplexer and the version constant), the reference
+model and the testbench. ``make eco1-src`` applies them to a copy under the ECO's
+build folder and writes a design description that names the copy. The ECO then runs
+these steps, each a make target:
+
+1. Synthesis of the patched RTL, with the release's script and settings.
+2. The functional patch (``tools/eco_diff.sh``, ``scripts/eco_patch.py``). The
+   equivalence tool compares the released and the patched synthesized netlists
+   with registers paired by name. The registers whose data differ get the patched
+   netlist's fan-in cones of their data pins, cut at registers, macros, ports and the
+   cells that the RTL instantiates by name (the reset synchronizers' bypass), which
+   keep their names in both netlists. The released netlist with those cones in
+   place is then proved equal to the patched netlist. The tool may stop listing
+   differences once it has found some, so the comparison repeats until that proof
+   passes.
+3. The ECO stage (``flow/eco1.tcl``) on the 1.0 final database. It copies the cones
+   in as new cells, joins each leaf to the layout's net of that register, macro or
+   port, and moves the data pins of the changed registers to the new cones. Gates of
+   the released cones that are left without a load are removed. Each new cell is
+   placed at the mean of the drivers of its leaves and of the registers that it
+   feeds, relaxed towards its new neighbours, and legalized with every start cell
+   locked. A leaf that the layout buffers is taken from the buffered copy nearest to
+   the new cell. The repair runs with every start cell and net held, so that it can
+   only size or buffer the patch's own nets. Only the nets on the new cells' pins and
+   the nets that lost a load are routed again, and the free sites are filled.
+4. The layout stream, the hand-off views and the sign-off run with the ECO's own
+   configuration, whose frozen table holds the ports, pins, pin order, outline,
+   placement and clock tree of the 1.0 database.
+
+Four registers changed: ``response_rdata[8]`` and ``[9]`` of the access handshake,
+which take the core register file's read data, and ``hrdata[8]`` and ``[9]`` of the
+AHB slave, which return the version. No register, clock gate or port is added, so the
+scan chains, the clock tree and the timing views' ports are those of 1.0.
+
+The 1.0 layout has no spare cells, so the new gates need new diffusion, poly and lower
+metal, and ECO 1 changes every layer. A later base that is to take metal-only ECOs
+needs spare cells spread through the core after global placement (a few inverters,
+NAND2, NOR2, AOI and OAI gates and a scan flop every 30 um or so, about 1% of the
+cell area), with inputs tied and held from the repairs, and some routing capacity
+left around them. The frozen table of such an ECO would then also keep
+``base_layers``.
