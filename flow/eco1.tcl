@@ -372,7 +372,21 @@ for {set attempt 0} {$remaining > 0 && $attempt < 2} {incr attempt} {
     set remaining [close_route $bottom $top]
 }
 if {$remaining > 0} {
-    puts "eco1: $remaining router markers left"
+    error "eco1: $remaining router markers left"
+}
+
+# every net that was routed again has wires again
+set open 0
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        puts "eco1: net $name has no wires"
+        incr open
+    }
+}
+if {$open} {
+    error "eco1: $open nets left without wires"
 }
 
 # fill

@@ -63,9 +63,9 @@ signoff_step() {
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.txt"
 }
 
-# the function checks need no layout, so they run beside the flow, those of the ECO's
-# patched sources after those of the release; the early check reads the placement and
-# the macro's liberty, so it runs beside the rest of the flow
+# the function checks need no layout, so they run beside the flow and the layout's
+# checks, those of the ECO's patched sources after those of the release; the early check
+# reads the placement and the macro's liberty, so it runs beside the rest of the flow
 eco_function() {
     make eco1-src && signoff_step facc_eco1 eco1_function "$function_jobs" --only lock,design,bench,mutants
 }
@@ -80,22 +80,27 @@ step placement make THREADS="$threads" place macro-lib
 run_step early signoff_step facc early 2 --early build/facc/place/facc.def &
 early_job=$!
 step flow make THREADS="$threads" route final-layout macro-lib
-step eco1_flow make THREADS="$threads" eco1-final
-wait "$function_job"
-judge_step function
-judge_step eco1_function
 
-# the layout's checks, equivalence and the floorplan rules read the same layout
+# the layout's checks, equivalence and the floorplan rules read the same layout and do
+# not wait for the function checks. The ECO's routing is judged by its stage, which
+# fails on a router marker or a net left without wires, so its sign-off run here is the
+# frozen check alone rather than a second routing check of a layout that differs from
+# the release's in a few nets.
+run_step layout signoff_step facc layout "$threads" --only placement,macros,grid,routing,slack &
+layout_job=$!
 run_step equivalence make THREADS=2 equivalence &
 equivalence_job=$!
 run_step floorplan make floorplan-check &
 floorplan_job=$!
+step eco1_flow make THREADS="$threads" eco1-final
 run_step eco1_equivalence make THREADS=2 eco1-equivalence &
 eco_equivalence_job=$!
-run_step eco1_layout signoff_step facc_eco1 eco1_layout 2 --only routing,frozen &
+run_step eco1_layout signoff_step facc_eco1 eco1_layout 1 --only frozen &
 eco_layout_job=$!
-run_step layout signoff_step facc layout "$threads" --only placement,macros,grid,routing,slack
-wait "$early_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job"
+wait "$function_job"
+judge_step function
+judge_step eco1_function
+wait "$early_job" "$layout_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job"
 for name in early layout equivalence floorplan eco1_layout eco1_equivalence; do
     judge_step "$name"
 done
