@@ -22,9 +22,9 @@ export PIN_ORDER_FILE := $(BUILD)/floorplan/pin_order.txt
 export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
-.PHONY: all synth floorplan place cts route eco final final-layout views picture early clean FORCE
+.PHONY: all synth floorplan place cts route eco final final-layout views release-views picture early clean FORCE
 
-all: final views eco1 eco1-views
+all: final eco1 views
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -35,7 +35,8 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 # the final database without the layout stream, for the landing checks
 final-layout: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v
-views: $(foreach suffix,gds lef v spef,$(VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+views: release-views eco1-views
+release-views: $(foreach suffix,gds lef v spef,$(VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_pin_order.txt $(VIEWS)/$(DESIGN)_scan_chains.txt \
 	$(VIEWS)/power/summary.txt
 picture: $(BUILD)/final/$(DESIGN).png
@@ -209,7 +210,7 @@ signoff:
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 # the own checks read the same final netlist and run beside the sign-off command
-signoff-release: final views macro-lib
+signoff-release: final release-views macro-lib
 	{ $(MAKE) -k checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait; cat $(BUILD)/checks_log.txt; \
@@ -318,7 +319,8 @@ eco1-checks: $(ECO1)/design.json
 		CHECK_DESCRIPTION=$(ECO1)/design.json
 
 eco1-equivalence: $(ECO1)/design.json
-	$(MAKE) equivalence BUILD=$(ECO1) EQUIV_DIR=$(ECO1)/equiv EQUIV_DESCRIPTION=$(ECO1)/design.json
+	BUILD_DIR=$(ECO1) EQUIV_DIR=$(ECO1)/equiv EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_DESCRIPTION=$(ECO1)/design.json \
+		SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) $(EQUIV)
 
 signoff-eco1: eco1 eco1-views macro-lib
 	{ $(MAKE) -k eco1-checks eco1-equivalence > $(ECO1)/checks_log.txt 2>&1; echo $$? > $(ECO1)/checks_status.txt; } & \
