@@ -60,6 +60,29 @@ The port budgets in them therefore refer to the register nearest the mean clock
 arrival of this layout at the slow corner (``-reference_pin``), as sign-off
 resolves them for setup.
 
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 (ECO 1) is the 1.0 layout with a functional ECO that adds
+``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY`` and raises the version in ``ID`` to 2.
+``make eco1-views`` builds its views into ``build/facc_eco1/views/`` with the same
+names and from the same steps as those of 1.0, from the ECO's final database
+(``build/facc_eco1/final/``). The ports, the pin shapes, the pin order, the outline,
+the place of every 1.0 cell and the clock tree are those of 1.0, as the sign-off
+command's frozen check confirms, so the abstract, the pin order and the scan chains
+can replace those of 1.0 unchanged. The ECO adds 77 cells and removes 9 (see the run
+record ECO 1 on the 1.0 layout).
+
+The timing models change only where the new gates load existing nets or rerouted
+wires pass. The arcs of ``ahb_hrdata`` start at the same registers and output buffers
+as in 1.0, and move by up to 4.3 ps at SS. The AHB input constraints move by up to
+9.2 ps at SS (``ahb_haddr[6]``) and some ``drain_data`` outputs by up to 3.2 ps; all
+other arcs move by less than 1 ps. A top that was timed with the 1.0 models should be
+timed again with those of 1.1. Power at TT is unchanged to two decimals (9.32, 36.01
+and 114.73 mW of standard-cell power idle, at quarter load and sustained), since the
+new gates switch only on register reads, and so is the static IR drop (1.42% on VDD,
+1.37% on VSS). The figures come from the recorded run of commit 485cb00.
+
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

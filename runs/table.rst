@@ -445,3 +445,23 @@ are ``make place`` on the committed flow.
      - 0
      - 20,618 (cell area)
      - :doc:`signoff_release`
+   * - ECO 1 stage on the 1.0 final database (485cb00), development
+     - 5
+     - ECO routed, 0 router markers
+     - +0.6 (the stage's own timing, unchanged by the ECO)
+     - 0
+     - +5.4 (the stage's own timing)
+     - 0
+     - 0
+     - 77 cells added, 9 removed
+     - :doc:`eco1`
+   * - ECO 1 whole sign-off run (485cb00), fresh clone, recorded
+     - 5
+     - sign-off
+     - +1.9 (sign-off, ``drain_ready`` to a drain clock gate's enable); SIGNOFF PASS ``facc_eco1``, 29 checks
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     - 20,623 (cell area)
+     - :doc:`eco1`
