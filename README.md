@@ -16,12 +16,64 @@ The picture shows the floorplan and placement of the final layout, without wires
 20 macros in five bank columns along the south half, the bank channels between the
 macro pairs, and the north band of port, drain, AHB and control logic under the 1,230
 north pins. It was drawn from the layout of commit 5e99975, whose final DEF is the one
-that every later whole run rebuilt (sha256 83d57544).
+that every later whole run rebuilt (sha256 83d57544). Release 1.1 differs from it by 77 cells added and 9
+removed among the north band's register logic, which the picture does not resolve.
+
+## Releases
+
+| release | contents | figures from | sign-off |
+|---|---|---|---|
+| 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone |
+| 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone; the run with the release bars is still to be made |
+
+No release is tagged in the repository; each is named by its commit.
+
+## Release 1.1 (ECO 1)
+
+Revision 1.1 adds two read-only fault summary bits to `STATUS` and raises the version
+in `ID` to 2 (interface specification, sections Registers and Revisions). It is made
+as an ECO on the released database: the committed RTL, model, testbench, constraints
+and flow scripts stay at 1.0, so `make` still rebuilds the 1.0 layout bit for bit
+(final DEF sha256 83d57544), and `eco/eco1/` holds the RTL, model and testbench
+changes as patches that make applies to a copy. The ECO stage copies the fan-in cones
+of the four registers whose data changed into the 1.0 final database, with every
+start cell locked, and routes only the changed nets (plan, section ECO 1). The 1.0
+layout has no spare cells, so this is an all-layer ECO.
+
+**Release 1.1: SIGNOFF PASS, recorded; not yet released.** Its figures come from
+commit 485cb00. In a fresh clone with an empty build folder, `make signoff-eco1
+SIGNOFF_ARGS=--record` rebuilt the 1.0 layout (the same final DEF), the ECO and its
+views, and ran `signoff run signoff/facc_eco1.toml`: `SIGNOFF PASS facc_eco1: 29
+passed`, with the frozen check passing on ports, pins, pin order, outline, placement
+and clock tree, the ECO's goals met (77 cells added, 9 removed, none moved, 178 nets
+with other wires), and every own check and the equivalence proof passing on the ECO's
+final netlist (`runs/eco1.rst`). MBIST and scan pass in simulation on that netlist.
+The run with the release bars, and a `make signoff` of both levels in one clone, are
+still to be made.
+
+| target | required | measured, 1.1 | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +1.9 ps at SS in func and scan_capture (the 1.0 path, `drain_ready` to a drain clock gate's enable), TNS 0; the four changed registers +183.9 ps or more; hold +24.1 ps at SS, +5.8 ps at FF (the changed registers +32.4 ps or more at FF) | sign-off slack |
+| clock tree and port skew | port registers within 5% of the period of the mean at every corner | within +27.7 ps of the mean at SS (limit 35.45 ps); clock slew 40.6 ps at TT | sign-off clocks (24 of 24) |
+| frozen 1.0 layout | ports, pins, pin order, outline, placement and clock tree unchanged | unchanged; 9 dead gates of the released cones removed, each listed | sign-off frozen (7 of 7) |
+| ECO goals | at most 85 cells added, 67 removed, 0 moved, 220 nets rerouted | 77, 9, 0, 178 | sign-off goals |
+| sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | sign-off bench |
+| SLVT share | at most 35% of cells | 8.01% (9,025 of 112,695) | `make eco1-checks` |
+| flops behind clock gates | at least 92% | 96.03% (29,713 of 30,941) | `make eco1-checks` |
+| idle power | at most 15% of full load | 8.1% (9.32 of 114.73 mW, TT, final SPEF); 8.2% by the check's own extraction | `make eco1-views`, `make eco1-checks` |
+| quarter-load power | at most 40% of full load | 31.4% (36.01 of 114.73 mW); 31.5% by the check's own extraction | `make eco1-views`, `make eco1-checks` |
+| static IR drop per rail | at most 2.4% at the sustained workload | 1.42% on VDD, 1.37% on VSS (estimates, macro model) | sign-off ir |
+| scan | shift through every chain | 32 chains, 30,937 flops, 2,919 shifted bits correct | `make eco1-checks` |
+| no unknown control output after reset | none | none, on the patched RTL and the ECO's final netlist | `make eco1-checks` |
+| MBIST | passes in simulation on the final netlist | passes, with the macro fault found | sign-off gatesim |
+| routing, DRC, LVS | no violation | 0 router markers; sign-off routing, DRC (84 of 420 windows) and LVS pass | sign-off routing, drc, lvs |
+| equivalence | final netlist equal to the patched synthesis and RTL | equal | sign-off equiv and rtl, `make eco1-equivalence` |
+| coverage, mutants | as the specification's limits require | 99.8% lines and branches; mutants pass, survivor 108 (equivalent) | sign-off coverage and mutants |
 
 ## Release 1.0
 
 **Release 1.0, signed off.** Its figures come from commit 12ce57e; the release commit,
-tagged `v1.0`, adds only documents to it. Two whole runs of 12ce57e, each in a fresh
+76ce900, adds only documents to it. Two whole runs of 12ce57e, each in a fresh
 clone with an empty build folder, ended SIGNOFF PASS:
 
 - the recorded run, `make signoff SIGNOFF_ARGS=--record`: `SIGNOFF PASS facc: 28
@@ -42,7 +94,7 @@ has followed, for a sign-off finding (the reset synchronizer's test-mode bypass,
 see the plan's section RTL freeze). The outline is unchanged and stands in the locked
 limits as a goal.
 
-## Targets and results
+## Release 1.0 targets and results
 
 Figures come from the whole sign-off runs of commit 12ce57e, `make signoff` in a fresh
 clone with `--record` (its row is `runs/signoff.csv`, its excerpts
@@ -78,44 +130,54 @@ IR drop are estimates. The worst setup paths (the drain's stall to its clock gat
 enables, +2.0 ps, and the accumulate loop, +9.6 ps) lie within 10 ps of zero; the
 port-skew window leaves the drain's gates no later clock than they have.
 
-### Closed in this round
+## Closed and open
 
-- Release 1.0: the second fresh-clone `make signoff` with the release bars ended
-  SIGNOFF PASS (`runs/signoff_release.rst`); the design review ties each row to it;
-  tag `v1.0`.
-- A whole run passes: `make signoff` of commit 12ce57e from a fresh clone ended
-  SIGNOFF PASS, recorded, with `make check-slvt`, `check-gating`, `check-power`,
-  `check-scan`, `check-reset-x` and `make equivalence` passing on its final netlist
-  (`runs/signoff_pass.rst`).
-- Port skew (sign-off clocks): the tree is built from SLVT clock gates, gates whose
-  registers land far from the mean move to another tree net, and the tree is kept from
-  every later repair; the routed repair may delay a capture branch only within 28 ps of
-  the mean (32 ps in a second pass), and a Vt trim evens out the branches past 22 ps.
-  At SS the registers went from 52 over the limit (worst +45.3 ps) to none (worst
-  +27.7 ps) with slack still met (`runs/port_skew.rst`).
-- The last repair round sizes no cell down, after one that did left a register output
-  at 401 ps of slew; drivers over a limit are sized again after it.
-- Power check: its own extraction never reached the power report, which counted pin
-  loads alone (the 19% gap of the closing run). It now reads the extraction back and
-  fails when drivers lack wires, seen to fail on a SPEF with one net
-  (`runs/power_check.rst`); it now reads 1.6% below `make views`.
-- Timing models re-checked on the final layout: 69 arcs within 2.8 ps
-  (`runs/timing_models.rst`); integration notes carry its clock arrivals, power and
-  IR drop.
-- Landing checks: the early check failed in CI on the macro's Liberty, which the
-  placement step did not yet write; the placement step now writes it (12ce57e), and
-  the early check then passed on a fresh clone's placement in 872 s at two jobs.
+### Release 1.1 (ECO 1)
 
-### Open
+Closed:
+
+- The change, as patches in `eco/eco1/` to a copy of the RTL, model and testbench; the
+  1.0 sources, constraints and flow scripts are unchanged, and a fresh clone rebuilt the
+  1.0 final DEF (sha256 83d57544).
+- The ECO stage on the 1.0 final database, with its own sign-off configuration
+  (`signoff/facc_eco1.toml`, the locked limits, a frozen table and goals from the
+  patch's estimate): SIGNOFF PASS, recorded (`runs/eco1.rst`).
+- Testbench: checks of both bits (raised by a range fault and a drop, lowered by a W1C
+  of every set bit, kept by a W1C of some, lowered by a core reset, and read by the
+  first access after it) and of the version, in the existing runs. The patched bench
+  fails on the 1.0 RTL and the 1.0 final netlist (`runs/eco1.rst`).
+- Views of 1.1 (`make eco1-views`) and the integration notes' section Revision 1.1.
+- Landing checks: the ECO's function checks, stage, frozen check and equivalence run in
+  CI (see Building for the time).
+
+Open:
+
+- The run with the release bars (`--release`) of 1.1, and one `make signoff` of both
+  levels in the same fresh clone.
+- Weaknesses: the fault bits are compared with the flags only while the block is quiet,
+  so a lag of a few cycles would pass; not every range bit is tried alone; the 1.0 bench
+  fails reset_core and reset_both on a netlist simulated with the own checks' cell
+  models, whose 10 ps flop delay meets the bench's 1 ps look after the reset (the
+  sign-off command's gate simulation passes). The 1.0 weaknesses below stand for 1.1
+  too (setup +1.9 ps on the drain's stall paths).
+
+### Release 1.0
+
+Closed: the recorded and the release run of 12ce57e ended SIGNOFF PASS
+(`runs/signoff_pass.rst`, `runs/signoff_release.rst`), with every own check and
+`make equivalence` passing; port skew, the last repair round, the power check and the
+timing models were closed in that round (`runs/port_skew.rst`, `runs/power_check.rst`,
+`runs/timing_models.rst`).
+
+Open:
 
 - Weaknesses: the drain's stall paths (`drain_ready` to the drain clock gates'
   enables, +2.0 ps) and the accumulate loop (+9.6 ps) lie within 10 ps of zero at SS;
   the port-skew window leaves the drain's gates no later clock. Macro timing, macro
   power, total power and IR drop rest on the macro's typical-only view and are
   estimates. DRC ran on 84 of 420 windows, as the sign-off command samples it.
-- The landing checks' time with the early check beside the flow is not yet measured
-  in a passing CI run; the CI run of 320898b ran every step in 2,062 s, with the early
-  check failing after 20 s on the missing Liberty.
+- The 1.0 level was not run through the sign-off command again after the ECO's changes
+  to the Makefile and the own checks' options; its inputs to the layout are unchanged.
 
 ## Documents
 
@@ -125,6 +187,7 @@ port-skew window leaves the drain's gates no later clock than they have.
 | `doc/plan.rst` | design plan: structure, pipeline, clocking, crossings, size, throughput, floorplan, power grid |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/integration.rst` | integration notes for the chip team |
+| `eco/eco1/` | ECO 1: the RTL, model and testbench changes of revision 1.1 as patches |
 | `runs/table.rst` | every run of the flow with its figures, and a record of each run that decided something |
 | `tools/README.rst` | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
@@ -136,23 +199,29 @@ Verilator and the `signoff` command, which is the project's sign-off.
 
 | command | result |
 |---|---|
-| `make check` | the landing checks: function (bench, coverage, mutants), the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules. This is the test command that CI runs. |
+| `make check` | the landing checks of both releases: function (bench, coverage, mutants) on the 1.0 sources and (bench, mutants) on the ECO's patched sources, the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules, and for ECO 1 its stage, its frozen check and its equivalence. This is the test command that CI runs. |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
-| `make views` | the hand-off views in `build/facc/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, and the power reports of the idle, quarter and sustained runs with their activity |
-| `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
+| `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | ECO 1: the patched copy of the sources, its synthesis, the functional patch, and the ECO stage with its layout stream, under `build/facc_eco1/` |
+| `make views` | the hand-off views of 1.0 in `build/facc/views/` and of 1.1 in `build/facc_eco1/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, and the power reports of the idle, quarter and sustained runs with their activity (`make release-views` and `make eco1-views` build one release) |
+| `make model-check` | the 1.0 Liberty models' setup and clock-to-output figures against the routed design at each corner |
+| `make signoff` | every stage from a clean checkout to GDS for both releases, then for each in turn the whole `signoff run` (`signoff/facc.toml`, then `signoff/facc_eco1.toml`) and the project's own checks on its final netlist, for the ECO with its equivalence proof (`make signoff-release` and `make signoff-eco1` run one) |
 
-The landing checks ran every step in 2,062 s in the CI run of commit 320898b, whose
-early check failed after 20 s on the macro's missing Liberty (fixed in 12ce57e; on a
-fresh clone of 12ce57e that check took 872 s at two jobs, beside the flow's 1,017 s).
-They run the function checks (four jobs) beside the flow, the early constraint check
-(two jobs) beside the flow from the placement on, and the routed layout's checks beside
-equivalence and the floorplan rules. Before the early check moved beside the flow they
-took 2,328 s (commit fc4d7a6).
+`.ci/run` on a fresh clone of commit b5d3563, with an empty build folder and an empty
+home folder, passed every one of its 11 steps in 2,166 s (36 minutes): placement 55 s
+and the flow 1,077 s, then the release's layout checks 1,033 s (most of it the routing
+check), beside which the ECO's stage (80 s), frozen check (253 s) and equivalence
+(59 s), the release's equivalence and the floorplan rules ran. The function checks
+(725 s for the release, then 622 s for the ECO's patched sources) and the early
+check (1,022 s) run beside the flow and end before it. The same on commit 380e547 took
+2,698 s, because the layout checks waited for both function checks and the ECO had a
+second routing check of its own (1,345 s); the ECO's stage now fails by itself on a
+router marker or an unrouted net. The CI run of commit 76ce900 (release 1.0 alone)
+took 2,015 s. The rest above 30 minutes is the flow and the sign-off routing check,
+neither of which repeats the other's work.
 
-`make signoff SIGNOFF_ARGS=--record` writes the run's row of `runs/signoff.csv`, which
-is then committed. `make signoff SIGNOFF_ARGS=--release` applies
-the release bars and compares the run's figures with that row; the sign-off command
+`make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
+are then committed. `make signoff SIGNOFF_ARGS=--release` applies
+the release bars and compares the run's figures with those rows; the sign-off command
 refuses the two options in one run.
 
 `build/` is not committed. A stage is redone when the content of its inputs
