@@ -99,6 +99,13 @@ SS and 140 to 215 ps at FF, at a clock slew of 30 ps), because the block's clock
 reaches its registers long after the clock pin. The top must balance its
 registers on these ports to the arrivals under Clocks.
 
+The models hold no path inside the block. Its own hold at FF is +4.6 ps in 1.0 and
++5.8 ps in 1.1, over the 8 ps hold uncertainty of its constraints. A top that times
+the block flat, with its own clock tree and parasitics around it, may read those
+paths a few picoseconds worse than the block's own run does; it should keep the 8 ps
+hold uncertainty at the block's registers and report the block's internal hold at FF
+in that run.
+
 Placement
 ---------
 
