@@ -209,9 +209,10 @@ signoff:
 	$(MAKE) signoff-eco1; eco=$$?; \
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
-# the own checks read the same final netlist and run beside the sign-off command
+# the own checks and the equivalence proof read the same final netlist and run beside the
+# sign-off command
 signoff-release: final release-views macro-lib
-	{ $(MAKE) -k checks > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
+	{ $(MAKE) -k checks equivalence > $(BUILD)/checks_log.txt 2>&1; echo $$? > $(BUILD)/checks_status.txt; } & \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait; cat $(BUILD)/checks_log.txt; \
 	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/checks_status.txt)" = 0 ]
