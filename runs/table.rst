@@ -465,3 +465,23 @@ are ``make place`` on the committed flow.
      - 0
      - 20,623 (cell area)
      - :doc:`eco1`
+   * - ``make signoff`` of both levels (d9b819b), fresh clone, ``--release``: release 1.0
+     - 5
+     - sign-off
+     - +2.0 (sign-off); SIGNOFF PASS ``facc`` with the release bars, 29 checks, record 19 of 19 equal
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 20,618 (cell area)
+     - :doc:`signoff_both`
+   * - ``make signoff`` of both levels (d9b819b), fresh clone, ``--release``: ECO 1
+     - 5
+     - sign-off
+     - +1.9 (sign-off); SIGNOFF PASS ``facc_eco1`` with the release bars, 30 checks, record 19 of 19 equal
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     - 20,623 (cell area); 77 cells added, 9 removed
+     - :doc:`signoff_both`
