@@ -23,8 +23,8 @@ removed among the north band's register logic, which the picture does not resolv
 
 | release | contents | figures from | sign-off |
 |---|---|---|---|
-| 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone |
-| 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone; the run with the release bars is still to be made |
+| 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone; again with the release bars in `make signoff` of both levels at commit d9b819b |
+| 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone of 485cb00, and with the release bars in `make signoff` of both levels in a fresh clone of d9b819b |
 
 No release is tagged in the repository; each is named by its commit.
 
@@ -40,16 +40,23 @@ of the four registers whose data changed into the 1.0 final database, with every
 start cell locked, and routes only the changed nets (plan, section ECO 1). The 1.0
 layout has no spare cells, so this is an all-layer ECO.
 
-**Release 1.1: SIGNOFF PASS, recorded; not yet released.** Its figures come from
-commit 485cb00. In a fresh clone with an empty build folder, `make signoff-eco1
+**Release 1.1, signed off.** Its figures come from commit 485cb00; commit d9b819b,
+from which the release run was made, changes no input of the layout. In a fresh clone with an empty build folder, `make signoff-eco1
 SIGNOFF_ARGS=--record` rebuilt the 1.0 layout (the same final DEF), the ECO and its
 views, and ran `signoff run signoff/facc_eco1.toml`: `SIGNOFF PASS facc_eco1: 29
 passed`, with the frozen check passing on ports, pins, pin order, outline, placement
 and clock tree, the ECO's goals met (77 cells added, 9 removed, none moved, 178 nets
 with other wires), and every own check and the equivalence proof passing on the ECO's
 final netlist (`runs/eco1.rst`). MBIST and scan pass in simulation on that netlist.
-The run with the release bars, and a `make signoff` of both levels in one clone, are
-still to be made.
+
+A fresh clone of commit d9b819b then ran `make signoff SIGNOFF_ARGS=--release`, both
+levels one after the other in 16,029 s, exit 0 (`runs/signoff_both.rst`): `SIGNOFF
+PASS facc: 29 passed` with the 1.0 final DEF (sha256 83d57544) and all 19 figures of
+its record, and `SIGNOFF PASS facc_eco1: 30 passed` with the ECO's final DEF (sha256
+e6344786), the same frozen figures and all 19 figures of its record. The own checks
+passed on both final netlists, the equivalence proof on both (for 1.0 run by hand in
+that clone, since `make signoff` of d9b819b ran it for the ECO only; commit 5542e0c
+adds it), and the views of both releases equal those of their earlier runs.
 
 | target | required | measured, 1.1 | source |
 |---|---|---|---|
@@ -141,7 +148,11 @@ Closed:
   1.0 final DEF (sha256 83d57544).
 - The ECO stage on the 1.0 final database, with its own sign-off configuration
   (`signoff/facc_eco1.toml`, the locked limits, a frozen table and goals from the
-  patch's estimate): SIGNOFF PASS, recorded (`runs/eco1.rst`).
+  patch's estimate): SIGNOFF PASS, recorded (`runs/eco1.rst`) and with the release
+  bars (`runs/signoff_both.rst`).
+- `make signoff` of both levels in one fresh clone with the release bars: SIGNOFF PASS
+  for `facc` at 1.0 (same final DEF, record equal) and for `facc_eco1`, with every own
+  check and the equivalence proof passing on both final netlists.
 - Testbench: checks of both bits (raised by a range fault and a drop, lowered by a W1C
   of every set bit, kept by a W1C of some, lowered by a core reset, and read by the
   first access after it) and of the version, in the existing runs. The patched bench
@@ -152,8 +163,6 @@ Closed:
 
 Open:
 
-- The run with the release bars (`--release`) of 1.1, and one `make signoff` of both
-  levels in the same fresh clone.
 - Weaknesses: the fault bits are compared with the flags only while the block is quiet,
   so a lag of a few cycles would pass; not every range bit is tried alone; the 1.0 bench
   fails reset_core and reset_both on a netlist simulated with the own checks' cell
@@ -164,7 +173,9 @@ Open:
 ### Release 1.0
 
 Closed: the recorded and the release run of 12ce57e ended SIGNOFF PASS
-(`runs/signoff_pass.rst`, `runs/signoff_release.rst`), with every own check and
+(`runs/signoff_pass.rst`, `runs/signoff_release.rst`), and so did the 1.0 level of
+`make signoff` with the release bars at d9b819b after the ECO's changes to the
+Makefile and the own checks (`runs/signoff_both.rst`), with every own check and
 `make equivalence` passing; port skew, the last repair round, the power check and the
 timing models were closed in that round (`runs/port_skew.rst`, `runs/power_check.rst`,
 `runs/timing_models.rst`).
@@ -176,8 +187,9 @@ Open:
   the port-skew window leaves the drain's gates no later clock. Macro timing, macro
   power, total power and IR drop rest on the macro's typical-only view and are
   estimates. DRC ran on 84 of 420 windows, as the sign-off command samples it.
-- The 1.0 level was not run through the sign-off command again after the ECO's changes
-  to the Makefile and the own checks' options; its inputs to the layout are unchanged.
+- Hold inside the block is +4.6 ps at FF over 8 ps of hold uncertainty; a top that
+  times the block flat may read it a few picoseconds worse (integration notes, section
+  Timing models against the layout).
 
 ## Documents
 
@@ -204,7 +216,7 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | ECO 1: the patched copy of the sources, its synthesis, the functional patch, and the ECO stage with its layout stream, under `build/facc_eco1/` |
 | `make views` | the hand-off views of 1.0 in `build/facc/views/` and of 1.1 in `build/facc_eco1/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, and the power reports of the idle, quarter and sustained runs with their activity (`make release-views` and `make eco1-views` build one release) |
 | `make model-check` | the 1.0 Liberty models' setup and clock-to-output figures against the routed design at each corner |
-| `make signoff` | every stage from a clean checkout to GDS for both releases, then for each in turn the whole `signoff run` (`signoff/facc.toml`, then `signoff/facc_eco1.toml`) and the project's own checks on its final netlist, for the ECO with its equivalence proof (`make signoff-release` and `make signoff-eco1` run one) |
+| `make signoff` | every stage from a clean checkout to GDS for both releases, then for each in turn the whole `signoff run` (`signoff/facc.toml`, then `signoff/facc_eco1.toml`) and the project's own checks and equivalence proof on its final netlist (`make signoff-release` and `make signoff-eco1` run one) |
 
 `.ci/run` on a fresh clone of commit b5d3563, with an empty build folder and an empty
 home folder, passed every one of its 11 steps in 2,166 s (36 minutes): placement 55 s
@@ -216,7 +228,7 @@ check (1,022 s) run beside the flow and end before it. The same on commit 380e54
 2,698 s, because the layout checks waited for both function checks and the ECO had a
 second routing check of its own (1,345 s); the ECO's stage now fails by itself on a
 router marker or an unrouted net. The CI run of commit 76ce900 (release 1.0 alone)
-took 2,015 s. The rest above 30 minutes is the flow and the sign-off routing check,
+took 2,015 s, and that of commit d9b819b (both releases) 1,855 s. The rest above 30 minutes is the flow and the sign-off routing check,
 neither of which repeats the other's work.
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
