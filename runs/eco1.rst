@@ -53,6 +53,9 @@ The 1.0 level was not run through the sign-off command in this clone; its record
 release run and final DEF stand from commit 12ce57e, and this clone rebuilt the same
 final DEF.
 
+The run with the release bars, of both levels in one fresh clone of d9b819b, is
+recorded in :doc:`signoff_both`: SIGNOFF PASS for both, with the figures above.
+
 Before and after
 ----------------
 
