@@ -228,7 +228,10 @@ check (1,022 s) run beside the flow and end before it. The same on commit 380e54
 2,698 s, because the layout checks waited for both function checks and the ECO had a
 second routing check of its own (1,345 s); the ECO's stage now fails by itself on a
 router marker or an unrouted net. The CI run of commit 76ce900 (release 1.0 alone)
-took 2,015 s, and that of commit d9b819b (both releases) 1,855 s. The rest above 30 minutes is the flow and the sign-off routing check,
+took 2,015 s, and that of commit d9b819b (both releases) 1,855 s. `.ci/run` on a fresh clone of commit b457926 (empty build
+and home folders, nothing else running on the machine) passed 11 of 11 in 1,444 s
+(24 minutes): the flow 644 s and the release's layout checks 771 s on the critical
+path. The rest above 30 minutes is the flow and the sign-off routing check,
 neither of which repeats the other's work.
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
