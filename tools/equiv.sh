@@ -58,10 +58,15 @@ done
     --remove-port test_scan_out --findings "$work/out/findings.txt" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 
+# a netlist in place of the rtl, for a layout change that must keep an earlier release's
+# logic; the reference run above still gives the macros' boxes
+reference=${EQUIV_REFERENCE:-}
+
 # netlist copy without the scan outputs
 # the chains end on buffers into test_scan_out, which the rtl ties low. The port is removed
 # and its bits are kept as inner wires. Taps, fill and decaps have no pins and are dropped.
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+strip_scan_outputs() {
+    python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -77,9 +82,20 @@ if count != 1:
     sys.exit("equivalence: no test_scan_out port in " + sys.argv[1])
 open(sys.argv[2], "w").write(header + body)
 EOF
+}
+strip_scan_outputs "$netlist" "$work/in/net.v"
+if [ -n "$reference" ]; then
+    echo "equivalence: reference netlist $reference"
+    strip_scan_outputs "$reference" "$work/in/ref.v"
+fi
 
-# hints from the synthesis stages
-cp -rl "$build/synth/stages" "$work/in/stages" 2>/dev/null || cp -r "$build/synth/stages" "$work/in/stages"
+# hints from the synthesis stages, which relate the rtl to a netlist
+hints="hints: ['in/stages']"
+if [ -n "$reference" ]; then
+    hints=
+else
+    cp -rl "$build/synth/stages" "$work/in/stages" 2>/dev/null || cp -r "$build/synth/stages" "$work/in/stages"
+fi
 
 # job
 # two asynchronous clocks, so the pulse and crossing guards are off. The scan enable and the
@@ -100,7 +116,7 @@ clock_gates: as_enables
 clock: ['clk_core', 'clk_fabric']
 control_rule: off
 constants: {test_scan_en: 0, test_mode: 0}
-hints: ['in/stages']
+$hints
 threads: $threads
 budget_wall_s: $budget
 report_json: out/report.json
