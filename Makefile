@@ -328,3 +328,156 @@ signoff-eco1: eco1 eco1-views macro-lib
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait; cat $(ECO1)/checks_log.txt; \
 	[ $$status -eq 0 ] && [ "$$(cat $(ECO1)/checks_status.txt)" = 0 ]
+
+# ECO 2: spare cells in the 1.1 layout, released as 1.2. No logic changes, so the sources
+# are those of 1.1 with a bench patch of its own, and the synthesis is 1.1's
+ECO2 := build/facc_eco2
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/tb.patch
+ECO2_START_SHA256 := e6344786636cc0ef18f7378eb7fc748d03019747ed3fa03bddf16c15410daa30
+ECO2_BENCH_FILES := $(addprefix $(ECO2)/src/,$(BENCH_FILES))
+ECO2_FINAL := $(foreach suffix,odb def v sdc lef spef,$(ECO2)/final/$(DESIGN).$(suffix))
+ECO2_VIEWS := $(ECO2)/views
+ECO2_VIEWS_WORK := $(ECO2)/views_work
+ECO2_ENV := ECO_DIR=$(ECO2) ECO_START_SHA256=$(ECO2_START_SHA256) ECO_KEEPOUT=eco/eco2/keepout.txt ECO_HOOKS=$(ECO_HOOKS)
+
+.PHONY: eco2-src eco2-place eco2-route eco2-final eco2 eco2-views eco2-checks eco2-equivalence eco2-keepout
+eco2-src: $(ECO2)/design.json
+eco2-place: $(ECO2)/place/$(DESIGN).def
+eco2-route: $(ECO2)/route/$(DESIGN).def
+eco2-final: $(ECO2_FINAL) $(ECO2)/final/keepout_slack.txt
+eco2: eco2-final $(ECO2)/final/$(DESIGN).gds
+eco2-views: $(foreach suffix,gds lef v spef,$(ECO2_VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(ECO2_VIEWS)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(MODES),$(ECO2_VIEWS)/$(DESIGN)_$(mode).sdc) $(ECO2_VIEWS)/$(DESIGN)_pin_order.txt $(ECO2_VIEWS)/$(DESIGN)_scan_chains.txt \
+	$(ECO2_VIEWS)/$(DESIGN)_spares.txt $(ECO2_VIEWS)/power/summary.txt
+
+$(ECO2)/stamps/sources.sha256: FORCE
+	$(call stamp,$@,$(ECO2_PATCHES) design.json $(ECO1_SOURCES) scripts/eco_sources.py,)
+
+$(ECO2)/design.json: $(ECO2)/stamps/sources.sha256
+	python3 scripts/eco_sources.py $(ECO2_PATCHES) --out $(ECO2)/src --design $@
+
+# spares placed on the released 1.1 database, which the stage checks by its DEF's sha256
+$(ECO2)/stamps/place.sha256: $(ECO1)/final/$(DESIGN).def FORCE
+	$(call stamp,$@,$(foreach suffix,def spef,$(ECO1)/final/$(DESIGN).$(suffix)) eco/eco2/keepout.txt flow/eco2_place.tcl flow/clock_reach.tcl flow/spare_place.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO2)/place/$(DESIGN).def: $(ECO2)/stamps/place.sha256
+	rm -rf $(ECO2)/place
+	mkdir -p $(ECO2)/place
+	BUILD_DIR=$(ECO1) SIGNOFF_MODE=$(LAYOUT_MODE) $(ECO2_ENV) $(PNR) flow/eco2_place.tcl > $(ECO2)/place_log.txt 2>&1
+
+# tie nets routed in a scratch session with every other wire held
+$(ECO2)/stamps/route.sha256: $(ECO2)/place/$(DESIGN).def FORCE
+	$(call stamp,$@,$(ECO2)/place/$(DESIGN).def $(ECO2)/place/yielding_nets.txt flow/eco2_route.tcl flow/spare_place.tcl $(ECO_HOOKS) $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO2)/route/$(DESIGN).def: $(ECO2)/stamps/route.sha256
+	rm -rf $(ECO2)/route
+	mkdir -p $(ECO2)/route
+	$(ECO2_ENV) $(PNR) flow/eco2_route.tcl > $(ECO2)/route_log.txt 2>&1
+
+# the routed tie nets joined to the released wires, then fill, views and the inventory
+$(ECO2)/join/$(DESIGN).odb: $(ECO2)/route/$(DESIGN).def scripts/def_splice.py flow/eco2_join.tcl
+	rm -rf $(ECO2)/join
+	mkdir -p $(ECO2)/join
+	python3 scripts/def_splice.py $(ECO2)/place/$(DESIGN).def $< -o $(ECO2)/join/$(DESIGN).def
+	$(ECO2_ENV) $(PNR) flow/eco2_join.tcl > $(ECO2)/join_log.txt 2>&1
+
+$(ECO2)/stamps/final.sha256: $(ECO2)/join/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(ECO2)/join/$(DESIGN).def flow/eco2_final.tcl flow/clock_reach.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO2_FINAL) $(ECO2)/final/spares.txt &: $(ECO2)/stamps/final.sha256
+	rm -rf $(ECO2)/final
+	mkdir -p $(ECO2)/final
+	BUILD_DIR=$(ECO2) $(ECO2_ENV) $(PNR) flow/eco2_final.tcl > $(ECO2)/final_log.txt 2>&1
+
+# the stage fails when an endpoint of the keep-out loses more than 1 ps in any mode at SS
+# or FF against the released layout
+ECO2_SLACK := $(foreach layout,start final,$(foreach mode,$(MODES),$(ECO2)/slack/$(layout)_$(mode).txt))
+eco2-keepout: $(ECO2)/final/keepout_slack.txt
+$(ECO2)/slack/start_%.txt: $(ECO2)/place/$(DESIGN).def flow/eco2_slack.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO1) SIGNOFF_MODE=$* SLACK_FILE=$@ $(ECO2_ENV) $(PNR) flow/eco2_slack.tcl > $(@:.txt=_log.txt) 2>&1
+
+$(ECO2)/slack/final_%.txt: $(ECO2)/final/$(DESIGN).spef flow/eco2_slack.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO2) SIGNOFF_MODE=$* SLACK_FILE=$@ $(ECO2_ENV) $(PNR) flow/eco2_slack.tcl > $(@:.txt=_log.txt) 2>&1
+
+$(ECO2)/final/keepout_slack.txt: $(ECO2_SLACK) scripts/eco_slack_compare.py
+	python3 scripts/eco_slack_compare.py --before $(filter $(ECO2)/slack/start_%,$(ECO2_SLACK)) \
+		--after $(filter $(ECO2)/slack/final_%,$(ECO2_SLACK)) -o $@.new > $(ECO2)/slack/compare.txt; \
+		status=$$?; cat $(ECO2)/slack/compare.txt; [ $$status -eq 0 ] && mv $@.new $@
+
+$(ECO2)/final/klayout.lyt: $(ECO2)/final/$(DESIGN).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO2)/final --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(ECO2)/final/$(DESIGN).gds: $(ECO2)/final/$(DESIGN).def $(ECO2)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO2)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO2)/final/gds_log.txt 2>&1
+
+# hand-off views of 1.2, made as those of 1.1, with the spare inventory
+$(ECO2_VIEWS)/$(DESIGN).%: $(ECO2)/final/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_VIEWS)/$(DESIGN)_spares.txt: $(ECO2)/final/spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_VIEWS_WORK)/inputs.sha256: $(foreach suffix,odb def spef,$(ECO2)/final/$(DESIGN).$(suffix)) FORCE
+	$(call stamp,$@,$(foreach suffix,odb def spef,$(ECO2)/final/$(DESIGN).$(suffix)) flow/views.tcl flow/mode_sdc.tcl $(FLOW_FILES),$(PNR_TOOL))
+
+$(ECO2_VIEWS)/$(DESIGN)_%.sdc: $(ECO2_VIEWS_WORK)/inputs.sha256
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO2) SIGNOFF_MODE=$* VIEW_FILE=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/mode_sdc.tcl > $(ECO2_VIEWS_WORK)/sdc_$*_log.txt 2>&1
+
+$(ECO2_VIEWS_WORK)/model.sdc: $(ECO2_VIEWS)/$(DESIGN)_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO2_VIEWS)/$(DESIGN)_%.lib: $(ECO2_VIEWS_WORK)/model.sdc $(ECO2_VIEWS_WORK)/inputs.sha256
+	BUILD_DIR=$(ECO2) VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@ $(PNR) flow/views.tcl > $(ECO2_VIEWS_WORK)/lib_$*_log.txt 2>&1
+
+$(ECO2_VIEWS)/$(DESIGN)_pin_order.txt: $(VIEWS)/$(DESIGN)_pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the spare flops are on no chain, so the chains are those of the release
+$(ECO2_VIEWS)/$(DESIGN)_scan_chains.txt: $(VIEWS)/$(DESIGN)_scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_VIEWS)/power/summary.txt: $(foreach suffix,v def spef,$(ECO2)/final/$(DESIGN).$(suffix)) $(CELL_MODELS) $(ECO2)/design.json $(SDC_FILES) \
+		checks/power.py checks/power.tcl checks/vcd_window.py checks/macro_liberty.py $(ECO2)/final/spares.txt
+	@mkdir -p $(@D)
+	$(CHECK_ENV) python3 checks/power.py $< --def $(ECO2)/final/$(DESIGN).def --spef $(ECO2)/final/$(DESIGN).spef \
+		--bench-files $(ECO2_BENCH_FILES) --work $(ECO2_VIEWS_WORK)/power --keep $(@D) --models $(CELL_MODELS) \
+		--spares $(ECO2)/final/spares.txt > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# own checks and equivalence on the ECO's final netlist, against the 1.1 synthesis
+eco2-checks: $(ECO2)/design.json
+	$(MAKE) -k checks CHECK_NETLIST=$(ECO2)/final/$(DESIGN).v CHECK_DEF=$(ECO2)/final/$(DESIGN).def CHECKS_DIR=$(ECO2)/checks \
+		CHECK_DESCRIPTION=$(ECO2)/design.json SPARES=$(ECO2)/final/spares.txt
+
+# the spares add no logic, so the proof is against the released 1.1 netlist
+eco2-equivalence: $(ECO2)/design.json
+	BUILD_DIR=$(ECO2) EQUIV_REFERENCE=$(ECO1)/final/$(DESIGN).v EQUIV_DIR=$(ECO2)/equiv EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+		EQUIV_DESCRIPTION=$(ECO2)/design.json SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) $(EQUIV)
+
+signoff-eco2: eco2 eco2-views macro-lib
+	{ $(MAKE) -k eco2-checks eco2-equivalence > $(ECO2)/checks_log.txt 2>&1; echo $$? > $(ECO2)/checks_status.txt; } & \
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	wait; cat $(ECO2)/checks_log.txt; \
+	[ $$status -eq 0 ] && [ "$$(cat $(ECO2)/checks_status.txt)" = 0 ]
+
+# trial of a metal-only change on a scratch copy of 1.2, not released: two spare flops
+# hooked to clk_core and clk_fabric by metal alone, judged by the frozen and timing checks
+# of a configuration whose frozen table keeps the base layers of 1.2
+ECO2_TRIAL := build/facc_eco2_trial
+.PHONY: eco2-trial
+eco2-trial: $(ECO2_TRIAL)/join/$(DESIGN).def
+	signoff run signoff/$(DESIGN)_eco2_trial.toml --only frozen,timing -j $(SIGNOFF_JOBS) --out $(ECO2_TRIAL)/signoff
+
+$(ECO2_TRIAL)/join/$(DESIGN).def: $(ECO2_FINAL) $(ECO2)/final/spares.txt flow/eco2_trial.tcl flow/eco2_route.tcl scripts/def_splice.py
+	rm -rf $(ECO2_TRIAL)
+	mkdir -p $(ECO2_TRIAL)/place $(ECO2_TRIAL)/join
+	BUILD_DIR=$(ECO2) ECO_DIR=$(ECO2_TRIAL) ECO_KEEPOUT_CELLS=$(ECO2)/place/keepout.txt $(PNR) flow/eco2_trial.tcl > $(ECO2_TRIAL)/place_log.txt 2>&1
+	ECO_DIR=$(ECO2_TRIAL) ECO_HOOKS=$(ECO_HOOKS) ECO_METAL_ONLY=1 $(PNR) flow/eco2_route.tcl > $(ECO2_TRIAL)/route_log.txt 2>&1
+	python3 scripts/def_splice.py $(ECO2_TRIAL)/place/$(DESIGN).def $(ECO2_TRIAL)/route/$(DESIGN).def -o $@

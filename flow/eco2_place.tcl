@@ -1,0 +1,493 @@
+set previous_stage final
+set corners {SS FF}
+set clock_tree_built 1
+set parasitics_stage final
+source flow/setup.tcl
+source flow/clock_reach.tcl
+
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/place
+file mkdir $reports
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# start layout
+# the ECO starts only from the released 1.1 database
+set start_def $build_dir/final/$design.def
+set digest [lindex [exec sha256sum $start_def] 0]
+if {$digest ne $::env(ECO_START_SHA256)} {
+    error "eco2: $start_def has sha256 $digest, not the release's $::env(ECO_START_SHA256)"
+}
+set start_count [llength [$block getInsts]]
+set def_count [lindex [exec grep -m1 {^COMPONENTS} $start_def] 1]
+if {$start_count != $def_count} {
+    error "eco2: the start database has $start_count cells and its DEF $def_count"
+}
+puts "eco2: start layout $start_def, sha256 $digest, $start_count cells"
+
+# spare rule
+# one group on every square of a 15 um grid whose rows cover at least half of it, at a
+# place within the square that has free sites, lies outside the keep-out and is near an
+# ungated net of each clock that the square needs
+set pitch 15.0
+set min_row_share 0.5
+set keepout_margin_ps 10.0
+set keepout_distance 1.5
+set clock_reach 8.0
+set fabric_reach_from 15.0
+set group_kinds {
+    dff  SDFHx1_ASAP7_75t_R
+    icg  ICGx1_ASAP7_75t_SL
+    tielo TIELOx1_ASAP7_75t_R
+    tiehi TIEHIx1_ASAP7_75t_R
+    inv0 INVx1_ASAP7_75t_R
+    inv1 INVx1_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    buf0 BUFx2_ASAP7_75t_R
+    buf1 BUFx2_ASAP7_75t_R
+    buf2 BUFx2_ASAP7_75t_R
+}
+set first_row_kinds {dff icg tielo tiehi}
+set group_area 0.0
+foreach {kind master_name} $group_kinds {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco2: no cell $master_name"
+    }
+    set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+}
+puts [format "eco2: a group holds %d cells on %.3f um2" [expr {[llength $group_kinds] / 2}] $group_area]
+
+# keep-out
+# every endpoint within the margin in the 1.1 sign-off run (any mode, SS and FF, setup and
+# hold) or in this session's timing, and every cell on its worst setup and hold paths,
+# clock paths included
+set keep_ends [dict create]
+set text [open $::env(ECO_KEEPOUT)]
+while {[gets $text line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 7} {
+        error "eco2: unparsed keep-out line: $line"
+    }
+    dict set keep_ends [lindex $line 5] signoff
+}
+close $text
+set signoff_ends [dict size $keep_ends]
+foreach delay {max min} {
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $keepout_margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [$path_end pin]]
+        if {![dict exists $keep_ends $name]} {
+            dict set keep_ends $name stage
+        }
+    }
+}
+puts "eco2: keep-out of [dict size $keep_ends] endpoints, $signoff_ends from the 1.1 sign-off run"
+
+set keep_cells [dict create]
+set keep_nets [dict create]
+proc keep_pin {pin} {
+    set object [sta::sta_to_db_pin $pin]
+    if {$object eq "NULL" || ![string match *dbITerm* $object]} {
+        return NULL
+    }
+    if {[$object getNet] ne "NULL"} {
+        dict set ::keep_nets [[$object getNet] getName] 1
+    }
+    dict set ::keep_cells [[$object getInst] getName] 1
+    return $object
+}
+# the cell that drives a register's clock pin, with its leaf net
+proc keep_leaf_clock {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} return
+    dict set ::keep_nets [[$clock getNet] getName] 1
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set ::keep_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+dict for {name origin} $keep_ends {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        set pins [get_ports -quiet $name]
+    }
+    if {![llength $pins]} {
+        error "eco2: keep-out endpoint $name is not in the layout"
+    }
+    foreach delay {max min} {
+        foreach path_end [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] {
+            # data path from the endpoint back to the launching register, whose leaf clock
+            # cell is kept too; the trunks above it are held with every other wire
+            foreach pin [[$path_end path] pins] {
+                set object [keep_pin $pin]
+                if {$object ne "NULL" && [[$object getMTerm] getName] eq "CLK"} {
+                    keep_leaf_clock [$object getInst]
+                    break
+                }
+            }
+            set object [sta::sta_to_db_pin [$path_end pin]]
+            if {$object ne "NULL" && [string match *dbITerm* $object]} {
+                keep_leaf_clock [$object getInst]
+            }
+        }
+    }
+}
+puts "eco2: keep-out holds [dict size $keep_cells] cells and [dict size $keep_nets] nets"
+set report [open $reports/keepout.txt w]
+puts $report "margin $keepout_distance"
+dict for {name origin} $keep_ends {
+    puts $report "endpoint $name $origin"
+}
+foreach name [lsort [dict keys $keep_cells]] {
+    puts $report "cell $name"
+}
+foreach name [lsort [dict keys $keep_nets]] {
+    puts $report "net $name"
+}
+close $report
+
+# maps in 1 um bins: free sites (the fillers' area), rows, keep-out
+proc bin_key {x y} {
+    return "[expr {int(floor($x))}],[expr {int(floor($y))}]"
+}
+set free [dict create]
+set row_bins [dict create]
+set keep_bins [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP)} $master]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    set area [expr {double([$box getDX]) * [$box getDY] / $unit / $unit}]
+    set key [bin_key $x $y]
+    if {[dict exists $free $key]} {
+        dict set free $key [expr {[dict get $free $key] + $area}]
+    } else {
+        dict set free $key $area
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    for {set x [expr {int(ceil(double([$box xMin]) / $unit))}]} {$x < [$box xMax] / $unit} {incr x} {
+        dict set row_bins [bin_key $x $y] 1
+    }
+}
+foreach name [dict keys $keep_cells] {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {int(floor([$box xMin] / double($unit) - $keepout_distance))}]
+    set x1 [expr {int(floor([$box xMax] / double($unit) + $keepout_distance))}]
+    set y0 [expr {int(floor([$box yMin] / double($unit) - $keepout_distance))}]
+    set y1 [expr {int(floor([$box yMax] / double($unit) + $keepout_distance))}]
+    for {set x $x0} {$x <= $x1} {incr x} {
+        for {set y $y0} {$y <= $y1} {incr y} {
+            dict set keep_bins "$x,$y" 1
+        }
+    }
+}
+
+proc free_area {free x y} {
+    set total 0.0
+    for {set i [expr {int(floor($x)) - 3}]} {$i <= int(floor($x)) + 2} {incr i} {
+        for {set j [expr {int(floor($y)) - 1}]} {$j <= int(floor($y)) + 1} {incr j} {
+            if {[dict exists $free "$i,$j"]} {
+                set total [expr {$total + [dict get $free "$i,$j"]}]
+            }
+        }
+    }
+    return $total
+}
+
+# clock trees
+set core_classes [clock_tree_nets $block clk_core]
+set fabric_classes [clock_tree_nets $block clk_fabric]
+set core_buckets [clock_shape_buckets $block $core_classes]
+set fabric_buckets [clock_shape_buckets $block $fabric_classes]
+foreach {clock classes} [list clk_core $core_classes clk_fabric $fabric_classes] {
+    set counts [dict create ungated 0 root 0 leaf 0]
+    dict for {name class} $classes {
+        dict incr counts [lindex $class 0]
+    }
+    puts "eco2: $clock has [dict size $classes] nets: [dict get $counts ungated] ungated, [dict get $counts root] root-level, [dict get $counts leaf] leaf"
+}
+set reach_levels {ungated root}
+
+# regions
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($unit)}]
+set core_y0 [expr {[$core yMin] / double($unit)}]
+set core_x1 [expr {[$core xMax] / double($unit)}]
+set core_y1 [expr {[$core yMax] / double($unit)}]
+set macro_top $core_y0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / double($unit))}]
+    }
+}
+set north_from [expr {$core_y1 - 20.0}]
+proc region_of {y} {
+    if {$y >= $::north_from} {
+        return north
+    } elseif {$y >= $::macro_top} {
+        return upper
+    }
+    return channel
+}
+
+# group places
+set squares_x [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
+set squares_y [expr {int(ceil(($core_y1 - $core_y0) / $pitch))}]
+set targets {}
+set unreached 0
+for {set j 0} {$j < $squares_y} {incr j} {
+    for {set i 0} {$i < $squares_x} {incr i} {
+        set x0 [expr {$core_x0 + $i * $pitch}]
+        set y0 [expr {$core_y0 + $j * $pitch}]
+        set x1 [expr {min($x0 + $pitch, $core_x1)}]
+        set y1 [expr {min($y0 + $pitch, $core_y1)}]
+        set rows 0
+        set bins 0
+        for {set x [expr {int(floor($x0))}]} {$x < $x1} {incr x} {
+            for {set y [expr {int(floor($y0))}]} {$y < $y1} {incr y} {
+                incr bins
+                if {[dict exists $row_bins "$x,$y"]} {
+                    incr rows
+                }
+            }
+        }
+        if {$rows < $min_row_share * $pitch * $pitch} continue
+        set centre_x [expr {($x0 + $x1) / 2.0}]
+        set centre_y [expr {($y0 + $y1) / 2.0}]
+        set needs_fabric 0
+        if {[region_of $centre_y] eq "north"} {
+            set fabric [nearest_clock_net $fabric_buckets $centre_x $centre_y $reach_levels $fabric_reach_from]
+            if {[lindex $fabric 3] >= 0} {
+                set needs_fabric 1
+            }
+        }
+        set best {}
+        set best_score 1e9
+        for {set x [expr {$x0 + 3.5}]} {$x <= $x1 - 3.0} {set x [expr {$x + 1.0}]} {
+            for {set y [expr {$y0 + 1.5}]} {$y <= $y1 - 1.5} {set y [expr {$y + 1.0}]} {
+                if {![dict exists $row_bins [bin_key $x $y]]} continue
+                set kept 0
+                for {set i_bin [expr {int(floor($x)) - 3}]} {$i_bin <= int(floor($x)) + 3} {incr i_bin} {
+                    for {set j_bin [expr {int(floor($y)) - 2}]} {$j_bin <= int(floor($y)) + 1} {incr j_bin} {
+                        if {[dict exists $keep_bins "$i_bin,$j_bin"]} {
+                            set kept 1
+                        }
+                    }
+                }
+                if {$kept} continue
+                set room [free_area $free $x $y]
+                if {$room < 1.5 * $group_area} continue
+                set core_net [nearest_clock_net $core_buckets $x $y $reach_levels $clock_reach]
+                set reached [expr {[lindex $core_net 3] >= 0}]
+                if {$needs_fabric} {
+                    set fabric_net [nearest_clock_net $fabric_buckets $x $y $reach_levels $clock_reach]
+                    if {[lindex $fabric_net 3] < 0} {
+                        set reached 0
+                    }
+                }
+                # a place in clock reach always wins; among those, the square's centre and room
+                set score [expr {abs($x - $centre_x) + abs($y - $centre_y) - 0.5 * $room + ($reached ? 0 : 1000)}]
+                if {$score < $best_score} {
+                    set best_score $score
+                    set best [list $x $y $reached $needs_fabric]
+                }
+            }
+        }
+        if {![llength $best]} {
+            puts "eco2: square $i,$j has rows but no free place outside the keep-out"
+            continue
+        }
+        if {![lindex $best 2]} {
+            puts "eco2: square $i,$j has its best place [lrange $best 0 1] beyond clock reach (fabric needed: $needs_fabric)"
+            incr unreached
+        }
+        lappend targets $best
+    }
+}
+puts "eco2: [llength $targets] groups on $squares_x by $squares_y squares of $pitch um, $unreached beyond clock reach at their target"
+
+# spare cells
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set spares {}
+set spare_nets {}
+set group 0
+foreach target $targets {
+    lassign $target x y reached needs_fabric
+    incr group
+    set prefix [format "spare_%s_g%03d" [region_of $y] $group]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    lappend spare_nets $low
+    set first_x [expr {$x - 1.4}]
+    set second_x [expr {$x - 1.4}]
+    foreach {kind master_name} $group_kinds {
+        set master [[ord::get_db] findMaster $master_name]
+        set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        if {$kind in $first_row_kinds} {
+            set place_x $first_x
+            set place_y $y
+            set first_x [expr {$first_x + double([$master getWidth]) / $unit}]
+        } else {
+            set place_x $second_x
+            set place_y [expr {$y - 0.27}]
+            set second_x [expr {$second_x + double([$master getWidth]) / $unit}]
+        }
+        $inst setLocation [expr {int($place_x * $unit)}] [expr {int($place_y * $unit)}]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $low
+            } elseif {$kind eq "tielo" && [$iterm isOutputSignal]} {
+                $iterm connect $low
+            }
+        }
+        lappend spares $inst
+    }
+}
+puts "eco2: [llength $spares] spare cells in [llength $targets] groups, [llength $spare_nets] tie nets"
+
+# legalize the spares alone
+# the keep-out stands as placement blockages while the spares are legalized, and is
+# taken away again afterwards
+set blockages {}
+set margin [expr {int($keepout_distance * $unit)}]
+foreach name [dict keys $keep_cells] {
+    set box [[$block findInst $name] getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        puts "eco2: start cell $name moved or changed"
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco2: $moved start cells moved or changed"
+}
+
+# places clear of the held wires
+# the start layout's wires stay where they are, so each spare is moved on, if need be,
+# to the nearest place where its pins can be reached and its own metal 2 meets no wire.
+# Where no such place lies within 10 um, the fewest start nets make way, never a clock
+# net or one of the keep-out.
+source flow/spare_place.tcl
+set tech [[ord::get_db] getTech]
+set layer_m1 [$tech findLayer M1]
+set layer_m2 [$tech findLayer M2]
+set spare_layer_m2 $layer_m2
+set tracks [lsort -integer -unique [[$block findTrackGrid $layer_m2] getGridY]]
+set fixed_nets $keep_nets
+foreach name [concat [dict keys $core_classes] [dict keys $fabric_classes]] {
+    dict set fixed_nets $name 1
+}
+set keep_boxes [keepout_boxes $block [dict keys $keep_cells] $margin]
+set occupied [row_occupancy $block]
+set context [dict create segments [row_segments $block] map [metal2_map $block $layer_m2 0] unit $unit \
+    layer_m1 $layer_m1 layer_m2 $layer_m2 tracks $tracks fixed_nets $fixed_nets keepout in_keepout]
+
+set moved_clear 0
+set yielding [dict create]
+set ordered {}
+foreach inst $spares {
+    if {[regexp {_(dff|icg)$} [$inst getName]]} {
+        lappend ordered $inst
+    }
+}
+foreach inst $spares {
+    if {![regexp {_(dff|icg)$} [$inst getName]]} {
+        lappend ordered $inst
+    }
+}
+foreach inst $ordered {
+    lassign [$inst getLocation] x y
+    set pins [signal_pins $inst]
+    if {![llength [metal2_conflicts [dict get $context map] $unit $layer_m2 [$inst getMaster] $x $y [$inst getOrient]]] &&
+        [pins_reachable [dict get $context map] $unit $layer_m1 [dict get $context tracks] [$inst getMaster] $x $y [$inst getOrient] $pins]} {
+        continue
+    }
+    dict set context occupied $occupied
+    set ::dbg_tried 0; set ::dbg_keep 0; set ::dbg_conflict 0; set ::dbg_fixed 0; set ::dbg_pins 0
+    set place [spare_place $inst [expr {10 * $unit}] $context]
+    if {![llength $place]} {
+        error "eco2: no place within 10 um of [$inst getName] outside the keep-out with its pins in reach $::dbg_tried $::dbg_keep $::dbg_conflict $::dbg_fixed $::dbg_pins pins $pins"
+    }
+    foreach net [lindex $place 3] {
+        dict lappend yielding $net [$inst getName]
+    }
+    if {[lindex $place 0] == $x && [lindex $place 1] == $y} continue
+    move_spare $inst $place occupied
+    incr moved_clear
+}
+puts "eco2: $moved_clear spares moved clear of the held wires, [dict size $yielding] start nets make way"
+set report [open $reports/yielding_nets.txt w]
+dict for {net cells} $yielding {
+    puts $report "$net $cells"
+}
+close $report
+check_placement
+
+# spares are held from every later repair
+foreach inst $spares {
+    $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
+global_connect
+
+# spares inside the keep-out after legalizing
+set inside 0
+foreach inst $spares {
+    set box [$inst getBBox]
+    foreach name [dict keys $keep_cells] {
+        set kept [[$block findInst $name] getBBox]
+        if {[$box xMax] > [$kept xMin] - $margin && [$box xMin] < [$kept xMax] + $margin &&
+            [$box yMax] > [$kept yMin] - $margin && [$box yMin] < [$kept yMax] + $margin} {
+            puts "eco2: [$inst getName] lies within $keepout_distance um of keep-out cell $name"
+            incr inside
+        }
+    }
+}
+if {$inside} {
+    error "eco2: $inside spare cells inside the keep-out"
+}
+
+set report [open $reports/spare_nets.txt w]
+foreach net $spare_nets {
+    puts $report [$net getName]
+}
+close $report
+write_db $reports/$design.odb
+write_def $reports/$design.def
