@@ -24,7 +24,7 @@ export RTL_FILES
 
 .PHONY: all synth floorplan place cts route eco final final-layout views release-views picture early clean FORCE
 
-all: final eco1 views
+all: final eco1 eco2 views
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -35,7 +35,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 # the final database without the layout stream, for the landing checks
 final-layout: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v
-views: release-views eco1-views
+views: release-views eco1-views eco2-views
 release-views: $(foreach suffix,gds lef v spef,$(VIEWS)/$(DESIGN).$(suffix)) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_pin_order.txt $(VIEWS)/$(DESIGN)_scan_chains.txt \
 	$(VIEWS)/power/summary.txt
@@ -197,17 +197,25 @@ build/macro/fakeregfile_128x64.lib: checks/macro_liberty.py
 check:
 	THREADS=$(THREADS) scripts/check.sh
 
-# every level from a clean checkout, the whole sign-off and the own checks: release 1.0
-# and then its ECO 1, one run at a time because each takes most of the memory
+# every level from a clean checkout, the whole sign-off and the own checks: release 1.0,
+# then the ECO 1 database checked against its release, then ECO 2 (release 1.2), one run
+# at a time because each takes most of the memory. ECO 1 is signed off by signoff-eco1.
 # a run that moves the main figures is made with SIGNOFF_ARGS=--record, and its rows of
 # runs/signoff.csv are committed
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-release signoff-eco1
+RELEASE_1_0_SHA256 := 83d5754477776e8243115a2756b5890dde3e269a21244ef2a3a8a65042661bb9
+.PHONY: signoff signoff-release signoff-eco1 signoff-eco2 release-databases
 signoff:
 	$(MAKE) signoff-release; release=$$?; \
-	$(MAKE) signoff-eco1; eco=$$?; \
-	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) release-databases; databases=$$?; \
+	$(MAKE) signoff-eco2; eco=$$?; \
+	[ $$release -eq 0 ] && [ $$databases -eq 0 ] && [ $$eco -eq 0 ]
+
+# the rebuilt databases of 1.0 and 1.1 against their releases
+release-databases: $(BUILD)/final/$(DESIGN).def $(ECO1)/final/$(DESIGN).def
+	echo "$(RELEASE_1_0_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum -c
+	echo "$(ECO2_START_SHA256)  $(ECO1)/final/$(DESIGN).def" | sha256sum -c
 
 # the own checks and the equivalence proof read the same final netlist and run beside the
 # sign-off command
@@ -456,10 +464,11 @@ eco2-checks: $(ECO2)/design.json
 	$(MAKE) -k checks CHECK_NETLIST=$(ECO2)/final/$(DESIGN).v CHECK_DEF=$(ECO2)/final/$(DESIGN).def CHECKS_DIR=$(ECO2)/checks \
 		CHECK_DESCRIPTION=$(ECO2)/design.json SPARES=$(ECO2)/final/spares.txt
 
-# the spares add no logic, so the proof is against the released 1.1 netlist
-eco2-equivalence: $(ECO2)/design.json
+# the spares add no logic, so the proof is against the released 1.1 netlist; the RTL of
+# 1.1 gives the macros' boxes
+eco2-equivalence: $(ECO1)/design.json
 	BUILD_DIR=$(ECO2) EQUIV_REFERENCE=$(ECO1)/final/$(DESIGN).v EQUIV_DIR=$(ECO2)/equiv EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-		EQUIV_DESCRIPTION=$(ECO2)/design.json SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) $(EQUIV)
+		EQUIV_DESCRIPTION=$(ECO1)/design.json SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) $(EQUIV)
 
 signoff-eco2: eco2 eco2-views macro-lib
 	{ $(MAKE) -k eco2-checks eco2-equivalence > $(ECO2)/checks_log.txt 2>&1; echo $$? > $(ECO2)/checks_status.txt; } & \
@@ -481,3 +490,12 @@ $(ECO2_TRIAL)/join/$(DESIGN).def: $(ECO2_FINAL) $(ECO2)/final/spares.txt flow/ec
 	BUILD_DIR=$(ECO2) ECO_DIR=$(ECO2_TRIAL) ECO_KEEPOUT_CELLS=$(ECO2)/place/keepout.txt $(PNR) flow/eco2_trial.tcl > $(ECO2_TRIAL)/place_log.txt 2>&1
 	ECO_DIR=$(ECO2_TRIAL) ECO_HOOKS=$(ECO_HOOKS) ECO_METAL_ONLY=1 $(PNR) flow/eco2_route.tcl > $(ECO2_TRIAL)/route_log.txt 2>&1
 	python3 scripts/def_splice.py $(ECO2_TRIAL)/place/$(DESIGN).def $(ECO2_TRIAL)/route/$(DESIGN).def -o $@
+
+# layout picture of 1.2 with each spare group outlined
+.PHONY: eco2-picture
+eco2-picture: $(ECO2)/final/$(DESIGN)_spares.png
+$(ECO2)/final/$(DESIGN)_spares.png: $(ECO2)/final/$(DESIGN).def flow/picture_spares.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO2)/final/$(DESIGN)_die.png PICTURE_DRAW=$(ECO2)/final/spare_outlines.txt \
+		openroad -no_init -no_splash -exit flow/picture_spares.tcl > $(ECO2)/final/picture_log.txt 2>&1
+	convert $(ECO2)/final/$(DESIGN)_die.png -fill none -stroke '#ffd000' -strokewidth 3 \
+		-draw "$$(tr '\n' ' ' < $(ECO2)/final/spare_outlines.txt)" -resize 800x $@

@@ -97,7 +97,10 @@ foreach {clock port regions} {core clk_core {upper channel} fabric clk_fabric {n
     if {$clock_net eq "NULL" || $data_net eq "NULL"} {
         error "eco2 trial: no clock or data net for $name"
     }
+    # the spare and its tie net are held from repairs, and are freed for the change alone
     set tie [[$flop findITerm CLK] getNet]
+    $flop setDoNotTouch 0
+    $tie setDoNotTouch 0
     dict set changed [$tie getName] 1
     if {[$tie getWire] ne "NULL"} {
         odb::dbWire_destroy [$tie getWire]
@@ -108,6 +111,8 @@ foreach {clock port regions} {core clk_core {upper channel} fabric clk_fabric {n
         $iterm connect $net
         dict set changed [$net getName] 1
     }
+    $flop setDoNotTouch 1
+    $tie setDoNotTouch 1
     puts $report "$name $port clock [$clock_net getName] ([dict get $entry ${clock}_level], [dict get $entry ${clock}_um] um) data [$data_net getName]"
     puts "eco2 trial: $name on $port from [$clock_net getName], data [$data_net getName]"
 }
