@@ -394,6 +394,13 @@ would: it is set from the cycle in which a flag is set, stays set after a W1C
 write that leaves any flag set, is low once a W1C write has cleared every flag,
 and is low after a core reset. Writes to these bits are ignored.
 
+A drop flag is set in every read whose address phase is taken after the transfer
+that raised it was accepted. A range flag is set in every read whose address phase is
+taken at least 64 ``clk_core`` cycles after that transfer, or 8 cycles if no other
+transfer was accepted in the 64 cycles before it or the 8 after it. A flag that a W1C
+write has cleared is raised again only by a transfer accepted less than 64 cycles
+before the address phase of that write, or later.
+
 Revisions
 ~~~~~~~~~
 
@@ -509,7 +516,7 @@ Reset behaviour
    * - event
      - what is seen
    * - ``rst_core_n`` low
-     - ``pairN_ready``, ``import_ready`` and ``drain_valid`` fall at once. Updates in flight and a running drain or BIST are lost. ``STATUS_F.CORE_BUSY`` rises within 3 fabric cycles, and a core-domain access that is waiting then ends with ERROR.
+     - ``pairN_ready``, ``import_ready`` and ``drain_valid`` fall asynchronously, within 0.5 ns of the pin. Updates in flight, a transfer at a rising edge of ``clk_core`` within that time, and a running drain or BIST are lost. ``STATUS_F.CORE_BUSY`` rises within 3 fabric cycles, and a core-domain access that is waiting then ends with ERROR.
    * - ``rst_core_n`` released
      - every row of every macro is written to zero (about 140 core cycles), flags and counters are zero, and ``CORE_BUSY`` falls. The fabric side then copies its configuration, and the ports open if ``PORT_EN`` is set.
    * - ``rst_fabric_n`` low

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: function, the flow at full size through detailed routing, the
 # early constraint check, the routed layout's checks, equivalence and the
-# floorplan rules, for release 1.0 and for its ECO 1. Every step runs; the last line
-# counts them.
+# floorplan rules, for release 1.0 and for its ECOs 1 and 2. Every step runs; the last
+# line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -70,10 +70,16 @@ eco_function() {
     make eco1-src && signoff_step facc_eco1 eco1_function "$function_jobs" --only lock,design,bench,mutants
 }
 
+# ECO 2 changes the bench alone, so its function check is the bench on its sources
+eco2_function() {
+    make eco2-src && signoff_step facc_eco2 eco2_function "$function_jobs" --only lock,design,bench
+}
+
 rm -f "$out"/*.status
 {
     run_step function signoff_step facc function "$function_jobs" --only lock,design,bench,coverage,mutants
     run_step eco1_function eco_function
+    run_step eco2_function eco2_function
 } &
 function_job=$!
 step placement make THREADS="$threads" place macro-lib
@@ -97,11 +103,21 @@ run_step eco1_equivalence make THREADS=2 eco1-equivalence &
 eco_equivalence_job=$!
 run_step eco1_layout signoff_step facc_eco1 eco1_layout 1 --only frozen &
 eco_layout_job=$!
+# ECO 2 starts from the ECO 1 layout; its stage fails on a router marker, a tie net
+# without wires or a keep-out check that loses slack, and its sign-off run here is again
+# the frozen check
+step eco2_flow make THREADS="$threads" eco2-final
+run_step eco2_equivalence make THREADS=2 eco2-equivalence &
+eco2_equivalence_job=$!
+run_step eco2_layout signoff_step facc_eco2 eco2_layout 1 --only frozen &
+eco2_layout_job=$!
 wait "$function_job"
 judge_step function
 judge_step eco1_function
-wait "$early_job" "$layout_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job"
-for name in early layout equivalence floorplan eco1_layout eco1_equivalence; do
+judge_step eco2_function
+wait "$early_job" "$layout_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job" \
+    "$eco2_layout_job" "$eco2_equivalence_job"
+for name in early layout equivalence floorplan eco1_layout eco1_equivalence eco2_layout eco2_equivalence; do
     judge_step "$name"
 done
 
