@@ -8,6 +8,7 @@ import netlist
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE")
 # buffers and inverters pass the clock on from their pin A
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
@@ -50,6 +51,10 @@ def clock_source(net):
         if GATE.match(master):
             result = "gate"
             break
+        # tied clock pins, as on spare flops
+        if TIE.match(master):
+            result = "tie"
+            break
         if not REPEATER.match(master) or "A" not in design.pins[inst]:
             result = f"cell {re.sub(r'_ASAP7.*', '', master)}"
             break
@@ -72,7 +77,7 @@ if not flops:
 roots = collections.Counter()
 ungated = []
 for inst in flops:
-    clock = design.pins[inst].get("CLK")
+    clock = design.pins.get(inst, {}).get("CLK")
     root = clock_source(clock) if clock else "unconnected"
     roots[root] += 1
     if root != "gate":

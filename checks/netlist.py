@@ -4,6 +4,7 @@ import re
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
+SPARE_NAME = re.compile(r"^spare_[a-z0-9]+_g\d+_[a-z0-9]+$")
 
 
 class NetlistError(Exception):
@@ -287,3 +288,31 @@ def read_design(path):
     if path.endswith(".def") or path.endswith(".def.gz"):
         return read_def(path)
     return read_verilog(path)
+
+
+# spare cell inventory
+def read_spares(path, masters):
+    """Spare cells of an ECO's inventory, as {name: master}, from the first two fields of each line."""
+    spares = {}
+    with open_text(path) as inventory:
+        for number, line in enumerate(inventory, 1):
+            fields = line.split()
+            if not fields or line.startswith("#"):
+                continue
+            if len(fields) < 2:
+                raise NetlistError(f"{path} line {number}: no master")
+            name, master = fields[0], fields[1]
+            if not SPARE_NAME.match(name):
+                raise NetlistError(f"{path} line {number}: {name} is not a spare cell's name")
+            if name in spares:
+                raise NetlistError(f"{path} line {number}: {name} is listed twice")
+            spares[name] = master
+
+    # an inventory that disagrees with the design would exempt the wrong cells
+    missing = sorted(name for name in spares if name not in masters)
+    if missing:
+        raise NetlistError(f"{path} lists {len(missing)} cells that the design lacks, first {missing[0]}")
+    for name, master in sorted(spares.items()):
+        if masters[name] != master:
+            raise NetlistError(f"{name} is {masters[name]} in the design, {master} in {path}")
+    return spares

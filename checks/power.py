@@ -15,7 +15,8 @@ CORE_PERIOD_NS = 0.709
 MACRO_FULL_MW = 3.0
 MACRO_IDLE_MW = 0.15
 # drivers that may lack wires in the report: tie cells and outputs without loads (34 on the
-# final layout of the closing run)
+# final layout of the closing run). Spare cells of an inventory are left out of the count,
+# because their outputs are open.
 MAX_UNWIRED_DRIVERS = 100
 
 parser = argparse.ArgumentParser(description="idle, quarter and sustained power from the testbench's windows")
@@ -26,6 +27,7 @@ parser.add_argument("--extract", action="store_true", help="extract parasitics f
 parser.add_argument("--sdc", default="constraints/facc.sdc")
 parser.add_argument("--bench-files", nargs="+", help="the testbench's files, if not those of the design description")
 parser.add_argument("--description", default="design.json", help="the design description")
+parser.add_argument("--spares", help="an ECO's spare cell inventory, whose drivers may lack wires")
 parser.add_argument("--work", default="build/checks/power")
 parser.add_argument("--keep", default="", help="folder that receives each run's window activity and power report")
 parser.add_argument("--jobs", type=int, default=3, help="runs side by side")
@@ -74,6 +76,13 @@ inputs += [path for path in (args.layout, args.spef) if path]
 missing = [path for path in inputs if not os.path.isfile(path)]
 if missing:
     fail(f"missing {' '.join(missing)}")
+spares = {}
+if args.spares:
+    try:
+        spares = netlist.read_spares(args.spares, netlist.read_verilog(args.netlist).masters)
+    except (netlist.NetlistError, OSError, ValueError, IndexError) as error:
+        fail(f"spare inventory: {error}")
+    print(f"power: {len(spares)} spare cells in the inventory")
 os.makedirs(args.work, exist_ok=True)
 
 macro_lib = os.path.join(args.work, "fakeregfile_128x64.lib")
@@ -94,6 +103,19 @@ def window(text, test):
     start_ps = round(float(start[0]) * 1000)
     end_ps = round(float(end[0]) * 1000)
     return start_ps, end_ps
+
+
+def unwired_drivers(text):
+    """Driver pins that the parasitics annotation report lists without wires, or None."""
+    found = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", text, re.M)
+    if not found:
+        return None
+    pins = found.group(2).split()
+    return pins if len(pins) == int(found.group(1)) else None
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0].replace("\\", "") if "/" in pin else ""
 
 
 def measure(test):
@@ -143,13 +165,19 @@ def measure(test):
     parasitics = re.findall(r"^POWER parasitics (\S+)", text, re.M)
     if code != 0 or len(total) != 1 or len(macro) != 1 or not annotated or not parasitics:
         return None, f"{test}: no power report, see {power_log}"
-    # wires must reach the report: only tie cells and unloaded outputs may lack them
+    # wires must reach the report: only tie cells, unloaded outputs and spares may lack them
+    unwired = []
+    exempted = 0
     if parasitics[0] != "none":
-        unwired = re.findall(r"^Found (\d+) unannotated drivers", text, re.M)
-        if len(unwired) != 1:
+        unwired = unwired_drivers(text)
+        if unwired is None:
             return None, f"{test}: no parasitics annotation report, see {power_log}"
-        if int(unwired[0]) > MAX_UNWIRED_DRIVERS:
-            return None, f"{test}: {unwired[0]} drivers without wires, see {power_log}"
+        exempted = sum(1 for pin in unwired if instance(pin) in spares)
+        counted = len(unwired) - exempted
+        if counted > MAX_UNWIRED_DRIVERS:
+            besides = f" besides {exempted} on spare cells" if args.spares else ""
+            return None, (f"{test}: {counted} drivers without wires{besides} (limit {MAX_UNWIRED_DRIVERS}), "
+                          f"see {power_log}")
     pins = int(annotated[0]) + int(annotation[0] if annotation else 0)
     coverage = 100.0 * int(annotated[0]) / pins
     if coverage < 95.0:
@@ -168,6 +196,7 @@ def measure(test):
         "test": test, "window_ps": [start_ps, end_ps], "cells_mw": cells_mw, "macros_mw": macro_mw,
         "read_duty": sum(duty["ren_in"]) / 20, "write_duty": sum(duty["wen_in"]) / 20,
         "parasitics": parasitics[0], "activity_pct": coverage, "note": note,
+        "unwired": len(unwired), "unwired_spares": exempted,
     }, None
 
 
@@ -195,6 +224,10 @@ for test in TESTS:
           f"(ren {100 * result['read_duty']:.1f}%, wen {100 * result['write_duty']:.1f}% of cycles), "
           f"window {start_ps / 1000:.3f} to {end_ps / 1000:.3f} ns, parasitics {result['parasitics']}, "
           f"activity on {result['activity_pct']:.1f}% of pins")
+    if result["parasitics"] != "none":
+        exempted = f", {result['unwired_spares']} more on spare cells exempted" if args.spares else ""
+        print(f"power {test} wires: {result['unwired'] - result['unwired_spares']} drivers without wires "
+              f"(limit {MAX_UNWIRED_DRIVERS}){exempted}")
     if result["note"]:
         print(f"note: {test}: {result['note']}")
 

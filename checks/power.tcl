@@ -44,7 +44,7 @@ if {$::env(POWER_SPEF) ne ""} {
 }
 
 if {$::env(POWER_SPEF) ne "" || ($::env(POWER_DEF) ne "" && $::env(POWER_EXTRACT) eq "1")} {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
 
 # activity of the window

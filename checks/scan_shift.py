@@ -17,6 +17,7 @@ EXTRA_SHIFTS = 64
 parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a netlist")
 parser.add_argument("netlist")
 parser.add_argument("--report", help="the flow's chain report, to compare with the traced chains")
+parser.add_argument("--spares", help="an ECO's spare cell inventory, whose scan flops stay off the chains")
 parser.add_argument("--chains", type=int, default=32)
 parser.add_argument("--work", default="build/checks/scan")
 parser.add_argument("--models", nargs="+", default=[], help="cell and macro models")
@@ -38,6 +39,10 @@ try:
     design = netlist.read_verilog(args.netlist)
 except (netlist.NetlistError, OSError, ValueError, IndexError) as error:
     fail(f"cannot read {args.netlist}: {error}")
+try:
+    spares = netlist.read_spares(args.spares, design.masters) if args.spares else {}
+except (netlist.NetlistError, OSError) as error:
+    fail(f"spare inventory: {error}")
 
 # chains traced from each scan output back to its scan input
 chains = []
@@ -72,10 +77,21 @@ for chain in range(args.chains):
     flops.reverse()
     chains.append((flops, inversions % 2))
 
-scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master))
+# every scan flop on a chain, the spares on none
+traced = {flop for flops, _ in chains for flop in flops}
+spare_flops = sorted(inst for inst in spares if SCAN_FLOP.match(design.masters[inst]))
+if args.spares:
+    print(f"spares: {len(spares)} in the inventory, {len(spare_flops)} scan flops among them exempted from the chains")
+chained_spares = [inst for inst in spare_flops if inst in traced]
+if chained_spares:
+    fail(f"spare {chained_spares[0]} is on a chain")
+functional = sorted(inst for inst, master in design.masters.items() if SCAN_FLOP.match(master) and inst not in spares)
 stitched = sum(len(flops) for flops, _ in chains)
-if stitched != scan_flops:
-    fail(f"{stitched} flops on the chains, {scan_flops} scan flops in the netlist")
+if stitched != len(functional):
+    unstitched = [inst for inst in functional if inst not in traced]
+    besides = f" besides {len(spare_flops)} spares" if args.spares else ""
+    first = f", first off the chains {unstitched[0]}" if unstitched else ""
+    fail(f"{stitched} flops on the chains, {len(functional)} scan flops in the netlist{besides}{first}")
 
 # chain report of the flow
 if args.report:
