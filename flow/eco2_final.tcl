@@ -26,7 +26,11 @@ foreach net [$block getNets] {
 puts "eco2: [llength $spares] spare cells held"
 
 # fill
+# the database was read from the joined DEF, which keeps no connection rules, so the
+# supply pins of the new fill are joined by the grid's own rules again
 filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
