@@ -2,6 +2,8 @@
 # a net of a clock's tree is ungated until its first clock gate. Behind a root gate (one
 # whose tree feeds further gates) it is root-level until the leaf gates, and every net
 # behind a leaf gate is a leaf. Buffers and inverters pass the level of their input on.
+# An ungated or root-level net that drives only further buffers is a trunk: a branch
+# tapped from its long wires misses the clock slew limit.
 proc clock_tree_nets {block port} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -41,10 +43,17 @@ proc clock_tree_nets {block port} {
     set classes [dict create]
     dict for {name gate} $above {
         set level [dict get $depth $name]
+        set sinks 0
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                set sinks 1
+                break
+            }
+        }
         if {$level == 0} {
-            dict set classes $name [list ungated -]
+            dict set classes $name [list [expr {$sinks ? "ungated" : "trunk"}] -]
         } elseif {$level == 1 && [dict exists $root_gates $gate]} {
-            dict set classes $name [list root $gate]
+            dict set classes $name [list [expr {$sinks ? "root" : "trunk"}] $gate]
         } else {
             dict set classes $name [list leaf $gate]
         }

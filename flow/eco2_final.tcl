@@ -49,7 +49,8 @@ foreach corner $corners {
 
 # spare inventory
 # each spare with its place, and the nearest wire of each clock at its clock pin (or its
-# middle): the nearest ungated or root-level net, and the nearest net of any level
+# middle): the nearest ungated or root-level net that drives registers or clock gates,
+# and the nearest net of any level
 set core_classes [clock_tree_nets $block clk_core]
 set fabric_classes [clock_tree_nets $block clk_fabric]
 set core_buckets [clock_shape_buckets $block $core_classes]
@@ -74,7 +75,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [format %.3f [expr {double($y) / $unit}]] [$inst getOrient] $region $group $kind]
     foreach buckets [list $core_buckets $fabric_buckets] {
         set reached [nearest_clock_net $buckets $px $py {ungated root}]
-        set leaf [nearest_clock_net $buckets $px $py {ungated root leaf}]
+        set leaf [nearest_clock_net $buckets $px $py {ungated root trunk leaf}]
         lappend fields {*}$reached [lindex $leaf 0] [lindex $leaf 2] [lindex $leaf 3]
     }
     puts $inventory [join $fields " "]

@@ -209,13 +209,15 @@ set fabric_classes [clock_tree_nets $block clk_fabric]
 set core_buckets [clock_shape_buckets $block $core_classes]
 set fabric_buckets [clock_shape_buckets $block $fabric_classes]
 foreach {clock classes} [list clk_core $core_classes clk_fabric $fabric_classes] {
-    set counts [dict create ungated 0 root 0 leaf 0]
+    set counts [dict create ungated 0 root 0 trunk 0 leaf 0]
     dict for {name class} $classes {
         dict incr counts [lindex $class 0]
     }
-    puts "eco2: $clock has [dict size $classes] nets: [dict get $counts ungated] ungated, [dict get $counts root] root-level, [dict get $counts leaf] leaf"
+    puts "eco2: $clock has [dict size $classes] nets: [dict get $counts ungated] ungated, [dict get $counts root] root-level, [dict get $counts trunk] trunk, [dict get $counts leaf] leaf"
 }
-set reach_levels {ungated root}
+# the aim counts trunk wires too; the final stage's check counts only the nets that drive
+# registers or clock gates
+set reach_levels {ungated root trunk}
 
 # regions
 set core [$block getCoreArea]

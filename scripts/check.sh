@@ -76,6 +76,9 @@ eco2_function() {
 }
 
 rm -f "$out"/*.status
+
+# the ECOs' patched sources first, since their function and layout checks both read them
+step sources make eco1-src eco2-src
 {
     run_step function signoff_step facc function "$function_jobs" --only lock,design,bench,coverage,mutants
     run_step eco1_function eco_function
