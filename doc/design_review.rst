@@ -124,3 +124,45 @@ it by ``make signoff``.
      - ``CTRL.PORT_EN`` resets to 0 and gates the pair and import ports. BIST from either source is taken when the ports are closed, every accepted update is written and no drain runs.
      - ``test=bist`` (from the pin after reset, and from the slave)
      - bench ``test=bist``: passed
+
+ECO 2
+-----
+
+The plan of revision 1.2 (spare cells, design plan section ECO 2) was reviewed in the
+same way before its stage was written. Each row names the run of ECO 2 that covers it;
+the run record is ``runs/eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - in the ECO 2 runs
+   * - E1
+     - The spares could not serve a metal-only fix. A new fabric-side register needs ``clk_fabric``, but most leaf nets within reach are gated core-clock nets; a metal-only ECO keeps the base layers, so it can add no hold buffer and no tie of the other value, and one tie a group cannot turn an OAI into a NOR.
+     - serious
+     - Each group has both ties, three buffers, a clock gate and a scan flop. Each group stands within 8 um of an ungated or root-level clock net, of ``clk_fabric`` too in the north-band squares over its tree, and the inventory gives each flop's nearest nets. A trial hooks one core-clock and one fabric-clock register by metal alone on a scratch copy.
+     - ``make eco2-trial``: frozen check with ``base_layers`` and timing
+     - trial: frozen (``base_layers``) and every timing check passed
+   * - E2
+     - Two own checks fail on the spares: the power check allows at most 100 drivers without wires (33 today, and every open spare output adds one), and the scan check requires the chains to hold every scan flop of the netlist.
+     - serious
+     - Both checks take the inventory, exempt exactly its spares by name, print their count, fail on an inventory that disagrees with the netlist, and keep their guards for every other cell. Each was seen to fail on its old fault with the exemption on.
+     - ``make eco2-checks``; the failing-once runs in the record
+     - own checks on the final netlist of 1.2: see the record
+   * - E3
+     - The bench changes broke the patch chain: the fault-bit checks live in ECO 1's bench patch, and a line added to the 1.0 bench shifts its hunks, so the patched sources, both ECOs and CI stop.
+     - serious
+     - The 1.1 bench changes are a patch of ECO 2 of their own, applied after ECO 1's. The 1.0 edit keeps every line number, so ECO 1's patch applies unchanged. The 1.1 bench and gate simulation were run once with the new 1.0 checks.
+     - ECO 1 and ECO 2 bench runs in the landing checks; the 1.1 run in the record
+     - 1.1 bench 16 of 16 and gatesim 24 of 24; ECO 2 bench 16 of 16
+   * - E4
+     - The keep-out covered setup at SS alone. Hold at FF is +5.8 ps at sign-off (+2.4 ps at a drain scan input in ECO 1's stage timing), ECO 1's router moved 16 neighbour nets and shifted drain data by up to 3.2 ps, and no start cell may be repaired.
+     - serious
+     - The keep-out is every endpoint within 10 ps in any mode, setup and hold, at SS and FF, from the 1.1 sign-off run and the stage's own timing, with the cells of their paths and leaf clocks. Every start wire is held except the 11 nets whose metal 2 must make way for a spare flop, and the stage fails if a check within 10 ps loses over 1 ps.
+     - keep-out slack of ECO 2's stage in each mode at SS and FF; sign-off slack
+     - 109 guarded checks, worst change -0.11 ps; sign-off slack: see the record

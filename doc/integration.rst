@@ -83,6 +83,48 @@ and 114.73 mW of standard-cell power idle, at quarter load and sustained), since
 new gates switch only on register reads, and so is the static IR drop (1.42% on VDD,
 1.37% on VSS). The figures come from the recorded run of commit 485cb00.
 
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 (ECO 2) is the 1.1 layout with 134 groups of spare cells in free sites of
+the standard-cell area, for later fixes in metal alone (design plan, section ECO 2). Its
+logic, ports, pins, clock tree and the place of every 1.1 cell are those of 1.1.
+``make eco2-views`` builds its views into ``build/facc_eco2/views/`` as for 1.1, and
+adds the spare inventory ``facc_spares.txt``, which the ECO's last stage writes. Each
+line gives a spare's name, cell, place (lower left, um), orientation, region, group and
+kind, and for each clock the nearest wire or pin of an ungated or root-level net (net,
+level, gate and distance in um) and the nearest of any level.
+
+A metal-only fix on 1.2 proceeds as follows:
+
+1. Pick the spares from the inventory by name (``spare_<region>_g<NNN>_<kind>``), in
+   the groups nearest the logic to be changed. A register needs the group's ``dff``,
+   clocked from the inventory's ``core_net`` (or ``fabric_net``), directly or through
+   the group's ``icg`` with its enable from logic. Every spare flop and clock gate lies
+   within 10 um of an ungated or root-level net of one clock, and the six in the
+   north-east of the north band within 10 um of one of ``clk_fabric``.
+2. Clear ``dont_touch`` on the spares used and on their group's tie net, disconnect
+   the pins from the tie net (``spare_<region>_g<NNN>_low``) and connect them to the
+   fix's nets. Constants come from the group's ``tielo`` and ``tiehi``. Set
+   ``dont_touch`` again afterwards.
+3. Route only the changed nets with every other wire held, as the ECO 2 stage does
+   (``flow/eco2_route.tcl`` with ``ECO_METAL_ONLY`` set, which refuses to move a cell),
+   and keep ``base_layers`` in the frozen table of the fix's sign-off configuration.
+   A new clock branch changes the tree's balance: time the fix in every mode at SS and
+   FF before it is released.
+
+The trial of such a fix on a scratch copy of 1.2 (``make eco2-trial``) is recorded in
+the run record of ECO 2.
+
+Spare inputs are tied low and their outputs are open, so in functional use the spares
+draw leakage alone: 0.01 mW more at the sustained workload at TT (114.74 mW of
+standard-cell power), with idle and quarter load unchanged to two decimals and the static
+IR drop unchanged (1.42% on VDD, 1.37% on VSS). The spare flops are on no scan chain and
+behind no clock, so the scan chains and the tests are those of 1.1. The block's internal
+hold at FF is +5.7 ps (+5.8 ps in 1.1), and the setup WNS +2.2 ps at SS. The timing
+models of 1.2 are written as those of 1.1; they were not compared table by table with
+those of 1.1. The figures come from the recorded run of commit becbaa2.
+
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1047,3 +1047,126 @@ NAND2, NOR2, AOI and OAI gates and a scan flop every 30 um or so, about 1% of th
 cell area), with inputs tied and held from the repairs, and some routing capacity
 left around them. The frozen table of such an ECO would then also keep
 ``base_layers``.
+
+ECO 2
+-----
+
+Revision 1.2 puts spare cells into the final layout of 1.1, so that later fixes can be
+made in metal alone. It adds no logic: the RTL, the reference model and the synthesis
+are those of 1.1, and only the testbench has a patch of its own (``eco/eco2``), applied
+after the three of ECO 1. The 1.0 and 1.1 sources, patches and scripts stay as they
+are, so ``make`` still rebuilds both releases bit for bit before the ECO 2 stage runs.
+
+Spare rule
+~~~~~~~~~~
+
+One spare group stands on every square of a 15 um grid over the core whose rows cover
+at least half of it. A fix placed anywhere in the standard-cell area then has a group
+within about 15 um (Manhattan). Such a wire costs a few picoseconds at SS (about 39 ohm
+and 0.22 fF a micron on M2 and M3), which the paths that can take a fix have to spare,
+since every path within 10 ps of its limit is in the keep-out below. A 30 um grid would
+give a fourth of the groups and reaches of 30 um. The rule gives 138 squares, of which 4
+lie wholly within the keep-out, so the layout holds 134 groups.
+
+Each group has 13 cells on 1.458 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - why
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+     - inversion, and a pair makes a buffer
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - any two-input function with the inverters
+   * - ``aoi21``, ``oai22``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - the multiplexers and enables that most register fixes need. An OAI22 with one
+       input tied low is an OAI21
+   * - ``buf0`` to ``buf2``
+     - ``BUFx2_ASAP7_75t_R``
+     - hold delay (in series up to three stages) and load splitting
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a register of the design's kind (27,006 of its 30,941 flops are this cell)
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_SL``
+     - a clock gate of the tree's own cell, so that a new gated branch has the delay of
+       the others
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - constants of both values for the fix, since a metal-only change can add no cell
+
+The Vt is that of most of the design's logic and flops (RVT), which also leaks least of
+the three, except for the clock gate. The Vt is drawn in the base layers, so a later
+metal-only fix cannot change it. The 134 groups add 1,742 cells and 195.4 um2, 0.95% of
+the cell area of 1.1 (20,622.7 um2) and under 2% of its free sites.
+
+Every spare input is tied to the group's ``TIELO`` output, the flop's and the clock
+gate's clock pins included, so the spares are outside the clock tree and the scan
+chains. Their outputs and the ``TIEHI`` output are left open. Every spare and every tie
+net is ``dont_touch`` in the final database, so no later repair sizes, buffers or
+removes them. Cells are named ``spare_<region>_g<NNN>_<kind>``, with the region
+``north`` (the north band), ``upper`` (the bank front ends) or ``channel`` (the rows
+between and beside the macros), the group number in grid order, and the kind above; the
+tie net of a group is ``spare_<region>_g<NNN>_low``.
+
+Clock reach
+~~~~~~~~~~~
+
+A spare flop can only be used if a clock is within reach of its clock pin by metal.
+Most leaf nets are behind clock gates, so the group's place within its square is chosen
+within 8 um of a wire or pin of an ungated or root-level net of ``clk_core`` (a net
+behind a bank's or the drain's root gate and ahead of its leaf gates), and, in the
+north-band squares over the fabric clock's tree, of an ungated net of ``clk_fabric``
+too. A metal-only fix can join such a net anywhere along its wires, but not a trunk (a
+net that drives only further clock buffers): a branch from a trunk's long wires misses
+the clock slew limit, as the trial of a metal-only fix showed (run record of ECO 2). The
+stage therefore fails if a spare flop or clock gate lies more than 10 um from an
+ungated or root-level net of either clock that drives registers or clock gates.
+
+Keep-out
+~~~~~~~~
+
+No start cell moves or changes, and the stage holds every wire of the start layout that
+the spares do not need. The keep-out is every endpoint within 10 ps of its limit in any
+mode, setup and hold, at SS and FF, in the release-bar sign-off run of 1.1
+(``eco/eco2/keepout.txt``, written by ``scripts/eco_keepout.py``), together with every
+endpoint within 10 ps in the stage's own timing of the start layout. The cells on the
+worst setup and hold paths to those endpoints, and the cells that drive the leaf clocks
+of their registers, are kept 1.5 um clear of every spare. Their nets, the clock trees and
+every other net keep their wires, as described below. The stage times the keep-out's
+endpoints in each mode at SS and FF on the start and the final layout, and fails if a
+check that was within 10 ps loses more than 1 ps.
+
+Stage
+~~~~~
+
+The stage (``make eco2-final``) runs in four sessions on the 1.1 final database, whose
+DEF it checks against the release's sha256 first.
+
+1. Placement (``flow/eco2_place.tcl``). The groups are created at their places with the
+   fill removed, and legalized with every start cell locked and the keep-out blocked.
+   Each spare is then moved on, where needed, to the nearest free sites within 10 um at
+   which every pin it connects has a free spot for a via on a metal 2 track and its own
+   metal 2 (the flop and the clock gate draw there) meets no wire. Where no such place
+   exists, the place with the fewest start nets in the way is taken, never a clock net
+   or one of the keep-out, and those nets are allowed to make way.
+2. Routing (``flow/eco2_route.tcl``), in a scratch session from the placed DEF. Every
+   start net except those that make way is turned into special wiring with its exact
+   shapes, so that the router cannot move it, and the tie nets are routed. A spare
+   whose pin the router still cannot reach, or that is left with a marker against a
+   held wire, is moved on in the same way, and the route starts again.
+3. Joining (``scripts/def_splice.py``, ``flow/eco2_join.tcl``). The routed nets of the
+   scratch session are put into the placed DEF, whose other nets keep the start layout's
+   wiring as it was.
+4. Fill, views and the spare inventory (``flow/eco2_final.tcl``), then the keep-out's
+   slack in each mode (``flow/eco2_slack.tcl``, ``scripts/eco_slack_compare.py``).
+
+The frozen table of the ECO's sign-off configuration keeps the ports, logic, clock tree,
+placement, pins, pin order and outline of 1.1. Its goals were written before the run:
+1,742 cells added, none removed, resized or moved, and at most 145 nets routed again
+(the 134 tie nets and the 11 start nets that make way).
