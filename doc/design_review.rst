@@ -147,13 +147,13 @@ the run record is ``runs/eco2.rst``.
      - serious
      - Each group has both ties, three buffers, a clock gate and a scan flop. Each group stands within 8 um of an ungated or root-level clock net, of ``clk_fabric`` too in the north-band squares over its tree, and the inventory gives each flop's nearest nets. A trial hooks one core-clock and one fabric-clock register by metal alone on a scratch copy.
      - ``make eco2-trial``: frozen check with ``base_layers`` and timing
-     - trial: frozen (``base_layers``) and every timing check passed
+     - first trial: frozen (``base_layers``) and slack passed, clock slew failed (80 ps at TT) on a trunk net, so trunks no longer count for reach; second trial: frozen and every timing check passed
    * - E2
      - Two own checks fail on the spares: the power check allows at most 100 drivers without wires (33 today, and every open spare output adds one), and the scan check requires the chains to hold every scan flop of the netlist.
      - serious
      - Both checks take the inventory, exempt exactly its spares by name, print their count, fail on an inventory that disagrees with the netlist, and keep their guards for every other cell. Each was seen to fail on its old fault with the exemption on.
      - ``make eco2-checks``; the failing-once runs in the record
-     - own checks on the final netlist of 1.2: see the record
+     - own checks on the final netlist of 1.2: passed (134 spare flops and 1,608 spare drivers exempted); both guards failed on their old faults
    * - E3
      - The bench changes broke the patch chain: the fault-bit checks live in ECO 1's bench patch, and a line added to the 1.0 bench shifts its hunks, so the patched sources, both ECOs and CI stop.
      - serious
@@ -165,4 +165,4 @@ the run record is ``runs/eco2.rst``.
      - serious
      - The keep-out is every endpoint within 10 ps in any mode, setup and hold, at SS and FF, from the 1.1 sign-off run and the stage's own timing, with the cells of their paths and leaf clocks. Every start wire is held except the 11 nets whose metal 2 must make way for a spare flop, and the stage fails if a check within 10 ps loses over 1 ps.
      - keep-out slack of ECO 2's stage in each mode at SS and FF; sign-off slack
-     - 109 guarded checks, worst change -0.11 ps; sign-off slack: see the record
+     - stage: 109 guarded checks, worst change -0.11 ps; sign-off: the 75 keep-out checks changed by -0.09 ps at worst, SIGNOFF PASS

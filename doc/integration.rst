@@ -122,8 +122,11 @@ standard-cell power), with idle and quarter load unchanged to two decimals and t
 IR drop unchanged (1.42% on VDD, 1.37% on VSS). The spare flops are on no scan chain and
 behind no clock, so the scan chains and the tests are those of 1.1. The block's internal
 hold at FF is +5.7 ps (+5.8 ps in 1.1), and the setup WNS +2.2 ps at SS. The timing
-models of 1.2 are written as those of 1.1; they were not compared table by table with
-those of 1.1. The figures come from the recorded run of commit becbaa2.
+models of 1.2, written as those of 1.1, have the same 4,384 tables, and none moved by
+more than 0.79 ps at SS (0.48 ps at TT, 0.35 ps at FF; ``drain_data[51]`` clock to
+output), so a top timed with the 1.1 models sees every arc of 1.2 within 1 ps. The figures come
+from the recorded run of commit becbaa2 and from the views of both revisions built at
+commit 392a3db.
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -485,3 +485,63 @@ are ``make place`` on the committed flow.
      - 0
      - 20,623 (cell area); 77 cells added, 9 removed
      - :doc:`signoff_both`
+   * - ECO 2 stage on the 1.1 final database, development: placement by the legalizer alone
+     - 5
+     - ECO route stopped: 65 spare pins out of reach under the held wires, then 305 markers against the flops' and gates' own metal 2
+     -
+     -
+     -
+     -
+     - 305
+     - 1,742 cells added
+     - :doc:`eco2`
+   * - ECO 2 stage (becbaa2, again at 392a3db), placement clear of held metal 2
+     - 5
+     - ECO routed, 0 router markers; 11 start nets made way
+     - +0.81 (the stage's own timing; keep-out worst change -0.11)
+     - 0
+     - +5.36 (FF, the stage's own timing)
+     - 0
+     - 0
+     - 1,742 cells added, 195.4 um2
+     - :doc:`eco2`
+   * - ECO 2 sign-off run on the first final layout (4d3a656), stopped
+     - 5
+     - sign-off: grid FAIL, 177,656 fill supply pins on no net
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco2`
+   * - ECO 2 whole sign-off run (becbaa2), recorded
+     - 5
+     - sign-off
+     - +2.2 (sign-off, ``drain_ready`` to a drain clock gate's enable); SIGNOFF PASS ``facc_eco2``, 29 checks
+     - 0
+     - +5.7 (FF)
+     -
+     - 0
+     - 20,818 (cell area); 1,608 cells added as the frozen check counts them, 145 nets rerouted
+     - :doc:`eco2`
+   * - ECO 2 metal-only trial, first try (scratch, not released)
+     - 5
+     - sign-off ``--only frozen,timing``: clocks FAIL, clock slew 80.2 ps at TT (limit 60) at the flop tapped from a trunk net
+     - +2.8 (sign-off)
+     - 0
+     - +4.6 (FF)
+     -
+     -
+     - no cell added or moved (``base_layers`` kept)
+     - :doc:`eco2`
+   * - ECO 2 metal-only trial, second try (scratch, not released), tapped from a net that drives registers
+     - 5
+     - sign-off ``--only frozen,timing``: 9 of 9 checks passed, clock slew 40.6 ps at TT
+     - +4.6 (sign-off)
+     - 0
+     - +5.6 (FF)
+     -
+     -
+     - no cell added or moved (``base_layers`` kept), 6 nets rerouted
+     - :doc:`eco2`
