@@ -17,7 +17,8 @@ The picture shows the floorplan and placement of the final layout, without wires
 macro pairs, and the north band of port, drain, AHB and control logic under the 1,230
 north pins. It was drawn from the layout of commit 5e99975, whose final DEF is the one
 that every later whole run rebuilt (sha256 83d57544). Release 1.1 differs from it by 77 cells added and 9
-removed among the north band's register logic, which the picture does not resolve.
+removed among the north band's register logic, which the picture does not resolve, and
+release 1.2 adds 134 groups of spare cells (their picture is in `doc/images`).
 
 ## Releases
 
@@ -25,8 +26,66 @@ removed among the north band's register logic, which the picture does not resolv
 |---|---|---|---|
 | 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone; again with the release bars in `make signoff` of both levels at commit d9b819b |
 | 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone of 485cb00, and with the release bars in `make signoff` of both levels in a fresh clone of d9b819b |
+| 1.2 (ECO 2) | 134 groups of spare cells in the 1.1 layout, for later fixes in metal alone; no logic change | commit becbaa2 | SIGNOFF PASS in a recorded run; the run with the release bars from a fresh clone is still to be made |
 
 No release is tagged in the repository; each is named by its commit.
+
+## Release 1.2 (ECO 2)
+
+Revision 1.2 puts spare cells into the released 1.1 layout, so that the next fixes can
+be made in metal alone (design plan, section ECO 2). One group of 13 cells (two
+inverters, NAND2, NOR2, AOI21, OAI22, three buffers, a scan flop, a clock gate, a
+tie-high and a tie-low cell) stands on every square of a 15 um grid whose rows cover
+half of it: 134 groups, 1,742 cells, 195.4 um2 (0.95% of the cell area). Every spare
+input is tied low and every spare is `dont_touch`; the spare flops are on no clock and
+no scan chain, and each lies within 10 um of an ungated or root-level net of a clock
+that drives registers or clock gates. The ECO is a stage on the 1.1 final database,
+which it checks by sha256: it places the spares clear of a keep-out taken from the 1.1
+sign-off run, routes their tie nets with every other wire of 1.1 held, and fails if an
+endpoint of the keep-out loses more than 1 ps. No RTL or model changes; `eco/eco2/`
+holds the testbench patch of 1.2, applied after ECO 1's. The spare inventory is among
+the views, and the integration notes (section Revision 1.2) say how a metal-only fix
+uses it.
+
+**Release 1.2, recorded; not yet run with the release bars.** Its figures come from
+commit becbaa2; commit 392a3db changes the spare inventory's clock-reach rule and gives
+the same final DEF (sha256 bb627429). `signoff run signoff/facc_eco2.toml --record` on
+that database gave `SIGNOFF PASS facc_eco2: 29 passed` in 7,493 s, with the frozen check
+passing on ports, logic, clock tree, placement, pins, pin order and outline (the spare
+flops and clock gates excepted by name), the goals met (1,608
+cells added as the check counts them, none removed, resized or moved, 145 nets routed
+again), and setup +2.2 ps and hold +5.7 ps at FF (`runs/eco2.rst`). The own checks and
+the equivalence proof against the 1.1 netlist pass on its final netlist, and MBIST and
+scan pass in simulation on it. A trial of a metal-only fix on a scratch copy hooked one
+register to each clock from the spares: its first try failed the clock slew limit where
+it tapped a trunk net, the rule was changed to count only nets that drive registers or
+clock gates, and the second try passed the frozen check with `base_layers` kept and
+every timing check. The run with the release bars, `make
+signoff SIGNOFF_ARGS=--release` from a fresh clone, has not been made.
+
+The layout picture of 1.2, with each spare group outlined, is
+`doc/images/facc_eco2_spares.png` (`make eco2-picture`).
+
+| target | required | measured, 1.2 | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +2.2 ps at SS (`drain_ready` to a drain clock gate's enable), TNS 0; hold +24.1 ps at SS, +5.7 ps at FF | sign-off slack |
+| keep-out | no check within 10 ps loses over 1 ps | -0.11 ps at worst in the stage's timing (109 checks, three modes, SS and FF); -0.09 ps at worst at sign-off (75 checks) | `make eco2-final`, sign-off slack |
+| clock tree and port skew | port registers within 5% of the period of the mean | within +27.7 ps of the mean at SS (limit 35.45 ps); clock slew 40.6 ps at TT | sign-off clocks (24 of 24) |
+| frozen 1.1 layout | ports, logic, clock tree, placement, pins, pin order and outline unchanged | unchanged, the spare flops and clock gates excepted by name | sign-off frozen (8 of 8) |
+| ECO goals | at most 1,742 cells added, 0 removed, 0 resized, 0 moved, 145 nets rerouted | 1,608, 0, 0, 0, 145 | sign-off goals |
+| spare clock reach | each spare flop and clock gate within 10 um of an ungated or root-level net of a clock that drives registers or gates | 266 of 268 within 8.9 um of such a net of `clk_core`, the other 2 within 3.3 um of one of `clk_fabric` | `make eco2-final` |
+| sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | sign-off bench |
+| SLVT share | at most 35% of cells | 8.00% (9,159 of 114,437) | `make eco2-checks` |
+| flops behind clock gates | at least 92% | 95.62% (29,713 of 31,075; the 134 spare flops count as ungated) | `make eco2-checks` |
+| idle power | at most 15% of full load | 8.1% (9.32 of 114.74 mW, TT, final SPEF); 8.2% by the check's own extraction | `make eco2-views`, `make eco2-checks` |
+| quarter-load power | at most 40% of full load | 31.4% (36.01 of 114.74 mW); 31.5% by the check's own extraction | `make eco2-views`, `make eco2-checks` |
+| static IR drop per rail | at most 2.4% at the sustained workload | 1.42% on VDD, 1.37% on VSS (estimates, macro model) | sign-off ir |
+| scan | shift through every chain | 32 chains, 30,937 flops, 2,919 shifted bits correct; the 134 spare flops, on no chain, exempted by name | `make eco2-checks` |
+| no unknown control output after reset | none | none, on RTL and the final netlist | `make eco2-checks` |
+| MBIST | passes in simulation on the final netlist | passes, with the macro fault found | sign-off gatesim |
+| routing, DRC, LVS | no violation | 0 router markers; sign-off routing, DRC (84 of 420 windows) and LVS pass | sign-off routing, drc, lvs |
+| equivalence | final netlist equal to the 1.1 synthesis, the RTL and the 1.1 final netlist | equal | sign-off equiv and rtl, `make eco2-equivalence` |
+| coverage, mutants | as the specification's limits require | 99.8% lines and branches; mutants pass, survivor 108 (equivalent) | sign-off coverage and mutants |
 
 ## Release 1.1 (ECO 1)
 
@@ -139,6 +198,50 @@ port-skew window leaves the drain's gates no later clock than they have.
 
 ## Closed and open
 
+### Release 1.2 (ECO 2)
+
+Closed:
+
+- The spare rule (15 um grid, 13 cells a group, Vt and reasons) in the plan, section
+  ECO 2, with the count and area derived; the stage on the 1.1 database with its start
+  check, keep-out, held wires and slack check (`make eco2-final`); the inventory among
+  the views; the integration notes' section Revision 1.2; the layout picture with the
+  groups outlined.
+- `signoff/facc_eco2.toml` with the locked limits, its frozen table and goals written
+  before the run: SIGNOFF PASS in the recorded run (`runs/eco2.rst`).
+- Own checks on the spares: the power and scan checks exempt exactly the inventory's
+  spares, print the count and still fail on their old faults; every own check and the
+  equivalence proof against the 1.1 netlist pass on the final netlist of 1.2.
+- Tests from the 1.1 review: fault bits checked on every STATUS read in traffic, every
+  RANGE_FLAGS and DROP_FLAGS bit raised alone (ECO 2's bench patch), the 1.0 reset
+  checks moved to the bound that the interface specification now states (a line-neutral
+  edit, so ECO 1's patch is unchanged). Each changed check was seen to fail on a fault;
+  the 1.1 bench and gate simulation pass with the new 1.0 checks.
+- The metal-only trial on a scratch copy (`make eco2-trial`, `signoff/facc_eco2_trial.toml`):
+  one register on each clock hooked from spares by metal alone, with `base_layers` kept;
+  its second try passed the frozen check and every timing check (`runs/eco2.rst`).
+- `make signoff` now rebuilds 1.0, ECO 1 and ECO 2, checks the 1.0 and 1.1 databases
+  against their releases, and signs off 1.0 and 1.2; `make signoff-eco1` still signs off
+  1.1. ECO 2's bench, stage, frozen check and equivalence are in the landing checks.
+
+Open:
+
+- The run with the release bars: `make signoff SIGNOFF_ARGS=--release` in a fresh clone
+  (1.0 and 1.2, about 4.6 to 4.8 hours) has not been made, so its time and peak memory
+  are not measured.
+- The metal-only trial's second try ran on a copy of the stage's output with the
+  configuration's folders pointed at it (`-D`), not through `make eco2-trial`, which
+  has not run since the rule changed. Its first try failed the clock slew limit (80 ps
+  at TT against 60) where it tapped a trunk net; both are in `runs/eco2.rst`.
+- Weaknesses: a lag of the fault bits under about 8 core cycles passes the bench; the
+  0.5 ns reset bound rests on a timing run outside sign-off, which does not time that
+  path; the spare flops lower the gating share to 95.62%; the power check's exemption
+  goes by name, so a spare tie-low cell that lost its wires would also be exempted (the
+  router's and sign-off's routing checks would still see the open net); the port
+  budgets' reference register changed between two registers within 0.1 ps of the mean,
+  which moved `drain_valid` hold by -13.5 ps at SS (still +76.9 ps). The weaknesses of
+  1.0 below stand for 1.2 too.
+
 ### Release 1.1 (ECO 1)
 
 Closed:
@@ -163,12 +266,12 @@ Closed:
 
 Open:
 
-- Weaknesses: the fault bits are compared with the flags only while the block is quiet,
-  so a lag of a few cycles would pass; not every range bit is tried alone; the 1.0 bench
-  fails reset_core and reset_both on a netlist simulated with the own checks' cell
-  models, whose 10 ps flop delay meets the bench's 1 ps look after the reset (the
-  sign-off command's gate simulation passes). The 1.0 weaknesses below stand for 1.1
-  too (setup +1.9 ps on the drain's stall paths).
+- Weaknesses: the 1.1 bench compares the fault bits with the flags only while the block
+  is quiet and does not try every range bit alone (ECO 2's bench patch adds both); the
+  1.0 weaknesses below stand for 1.1 too (setup +1.9 ps on the drain's stall paths). The
+  1.0 bench's look 1 ps after the core reset, which failed on a netlist with cell delays,
+  was moved to the specification's new bound, and the 1.1 bench and gate simulation
+  pass with it (`runs/eco2.rst`).
 
 ### Release 1.0
 
@@ -190,6 +293,10 @@ Open:
 - Hold inside the block is +4.6 ps at FF over 8 ps of hold uncertainty; a top that
   times the block flat may read it a few picoseconds worse (integration notes, section
   Timing models against the layout).
+- The 1.0 bench's reset check was moved to the interface specification's new bound
+  after these runs. Bench, coverage and mutants of 1.0 pass with it (run with `--only`,
+  `runs/eco2.rst`); the whole sign-off of 1.0 with it is part of the coming run with the
+  release bars.
 
 ## Documents
 
@@ -200,6 +307,7 @@ Open:
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/integration.rst` | integration notes for the chip team |
 | `eco/eco1/` | ECO 1: the RTL, model and testbench changes of revision 1.1 as patches |
+| `eco/eco2/` | ECO 2: the testbench patch of revision 1.2 and the keep-out taken from the 1.1 sign-off run |
 | `runs/table.rst` | every run of the flow with its figures, and a record of each run that decided something |
 | `tools/README.rst` | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
@@ -211,28 +319,24 @@ Verilator and the `signoff` command, which is the project's sign-off.
 
 | command | result |
 |---|---|
-| `make check` | the landing checks of both releases: function (bench, coverage, mutants) on the 1.0 sources and (bench, mutants) on the ECO's patched sources, the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules, and for ECO 1 its stage, its frozen check and its equivalence. This is the test command that CI runs. |
+| `make check` | the landing checks of all three revisions: function (bench, coverage, mutants) on the 1.0 sources, (bench, mutants) on ECO 1's patched sources and the bench on ECO 2's, the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules, and for each ECO its stage, its frozen check and its equivalence. This is the test command that CI runs. |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | ECO 1: the patched copy of the sources, its synthesis, the functional patch, and the ECO stage with its layout stream, under `build/facc_eco1/` |
-| `make views` | the hand-off views of 1.0 in `build/facc/views/` and of 1.1 in `build/facc_eco1/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, and the power reports of the idle, quarter and sustained runs with their activity (`make release-views` and `make eco1-views` build one release) |
+| `make eco2-src`, `make eco2-final`, `make eco2`, `make eco2-picture`, `make eco2-trial` | ECO 2: the patched copy of the sources, the stage with its keep-out slack check, the layout stream, the picture with the spare groups, and the metal-only trial on a scratch copy, under `build/facc_eco2/` and `build/facc_eco2_trial/` |
+| `make views` | the hand-off views of 1.0 in `build/facc/views/`, of 1.1 in `build/facc_eco1/views/` and of 1.2 in `build/facc_eco2/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, the power reports of the idle, quarter and sustained runs with their activity, and for 1.2 the spare inventory (`make release-views`, `make eco1-views` and `make eco2-views` build one revision) |
 | `make model-check` | the 1.0 Liberty models' setup and clock-to-output figures against the routed design at each corner |
-| `make signoff` | every stage from a clean checkout to GDS for both releases, then for each in turn the whole `signoff run` (`signoff/facc.toml`, then `signoff/facc_eco1.toml`) and the project's own checks and equivalence proof on its final netlist (`make signoff-release` and `make signoff-eco1` run one) |
+| `make signoff` | every stage from a clean checkout to GDS for 1.0, ECO 1 and ECO 2; the whole `signoff run` of `signoff/facc.toml` (1.0) with the project's own checks and equivalence proof on its final netlist; the rebuilt 1.0 and 1.1 final DEFs checked against their releases' sha256; then the same sign-off of `signoff/facc_eco2.toml` (1.2), one run at a time. `make signoff-release`, `make signoff-eco1` and `make signoff-eco2` run one revision. |
 
-`.ci/run` on a fresh clone of commit b5d3563, with an empty build folder and an empty
-home folder, passed every one of its 11 steps in 2,166 s (36 minutes): placement 55 s
-and the flow 1,077 s, then the release's layout checks 1,033 s (most of it the routing
-check), beside which the ECO's stage (80 s), frozen check (253 s) and equivalence
-(59 s), the release's equivalence and the floorplan rules ran. The function checks
-(725 s for the release, then 622 s for the ECO's patched sources) and the early
-check (1,022 s) run beside the flow and end before it. The same on commit 380e547 took
-2,698 s, because the layout checks waited for both function checks and the ECO had a
-second routing check of its own (1,345 s); the ECO's stage now fails by itself on a
-router marker or an unrouted net. The CI run of commit 76ce900 (release 1.0 alone)
-took 2,015 s, and that of commit d9b819b (both releases) 1,855 s. `.ci/run` on a fresh clone of commit b457926 (empty build
-and home folders, nothing else running on the machine) passed 11 of 11 in 1,444 s
-(24 minutes): the flow 644 s and the release's layout checks 771 s on the critical
-path. The rest above 30 minutes is the flow and the sign-off routing check,
-neither of which repeats the other's work.
+`.ci/run` on a fresh clone of commit 392a3db, with an empty build folder and an empty
+home folder, passed all 16 of its steps in 1,955 s (33 minutes), while a sign-off run
+of the metal-only trial (four jobs) shared the machine: placement 42 s, the flow 991 s,
+ECO 1's stage 68 s and ECO 2's stage 373 s, then ECO 2's frozen check 212 s on the
+critical path, with the release's layout checks (922 s), the equivalence proofs and the
+floorplan rules beside them. The function checks (682 s for the release, 543 s for ECO 1
+and 73 s for ECO 2's bench) and the early check (918 s) run beside the flow. Alone on
+the machine the same flow took 644 s (commit b457926, whose whole run without ECO 2
+took 1,444 s); this run was not repeated alone. Earlier measurements were 2,166 s
+(b5d3563) and 1,855 s (the CI run of d9b819b).
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
 are then committed. `make signoff SIGNOFF_ARGS=--release` applies
