@@ -274,8 +274,9 @@ cell:
    figures: setup_slack_ns=0.004609 hold_slack_ns=0.005579
    SIGNOFF PARTIAL facc_eco2_trial (not signed off): 9 passed
 
-Both registers of the trial are hooked, timed and within every clock limit by metal
-alone, so the spares serve a metal-only fix on either clock. The trial's two registers
+``make build/facc_eco2_trial/join/facc.def`` at commit 392a3db built the same trial
+DEF (sha256 0845770e) as the copy that this run judged. Both registers of the trial
+are hooked, timed and within every clock limit by metal alone, so the spares serve a metal-only fix on either clock. The trial's two registers
 drive nothing, so it says nothing of the slack that a real fix's new logic leaves. The
 trial is not released.
 

@@ -229,10 +229,11 @@ Open:
 - The run with the release bars: `make signoff SIGNOFF_ARGS=--release` in a fresh clone
   (1.0 and 1.2, about 4.6 to 4.8 hours) has not been made, so its time and peak memory
   are not measured.
-- The metal-only trial's second try ran on a copy of the stage's output with the
-  configuration's folders pointed at it (`-D`), not through `make eco2-trial`, which
-  has not run since the rule changed. Its first try failed the clock slew limit (80 ps
-  at TT against 60) where it tapped a trunk net; both are in `runs/eco2.rst`.
+- The metal-only trial's second sign-off run judged a copy of the stage's output with
+  the configuration's folders pointed at it (`-D`); `make` at commit 392a3db then built
+  the same trial DEF (sha256 0845770e), but `make eco2-trial` has not run its sign-off
+  step itself. Its first try failed the clock slew limit (80 ps at TT against 60) where
+  it tapped a trunk net; both are in `runs/eco2.rst`.
 - Weaknesses: a lag of the fault bits under about 8 core cycles passes the bench; the
   0.5 ns reset bound rests on a timing run outside sign-off, which does not time that
   path; the spare flops lower the gating share to 95.62%; the power check's exemption
