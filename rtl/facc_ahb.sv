@@ -55,7 +55,7 @@ module facc_ahb #(
   localparam logic [9:0] ADDR_DROP_COUNT = 10'h012;
   localparam logic [9:0] ADDR_DRAIN_COUNT = 10'h013;
 
-  localparam logic [31:0] ID_VALUE = {16'hFACC, 8'h01, 8'(NUM_BANKS)};
+  localparam logic [31:0] ID_VALUE = {16'hFACC, 8'h02, 8'(NUM_BANKS)};
 
   logic        transfer;
   logic        address_taken;

@@ -88,7 +88,9 @@ module facc_core_regs #(
   logic [31:0]          import_count;
   logic [31:0]          drop_count;
   logic [31:0]          drain_count;
-  logic [7:0]           status;
+  logic                 range_any;
+  logic                 drop_any;
+  logic [9:0]           status;
 
   // register writes
   assign register_write = access_valid && access_write;
@@ -312,13 +314,15 @@ module facc_core_regs #(
   end
 
   // read data
-  assign status = {mbist_fail, mbist_done, drain_refused, bist_refused, quiet,
+  assign range_any = |range_flags;
+  assign drop_any = |drop_flags;
+  assign status = {drop_any, range_any, mbist_fail, mbist_done, drain_refused, bist_refused, quiet,
                    mbist_busy || bist_start, drain_busy || drain_start, ports_open};
 
   always_comb begin
     access_rdata = '0;
     case (access_addr)
-      ADDR_STATUS: access_rdata[7:0] = status;
+      ADDR_STATUS: access_rdata[9:0] = status;
       ADDR_RANGE_FLAGS: access_rdata[FLAG_BITS-1:0] = range_flags;
       ADDR_DROP_FLAGS: access_rdata[4:0] = drop_flags;
       ADDR_BIST_FAIL_MAP: access_rdata[FLAG_BITS-1:0] = mbist_fail_map;

@@ -248,12 +248,154 @@ module facc_tb;
     return core_cycle >= bank_update_cycle[bank] + 24;
   endfunction
 
+  // fault summary bits
+  // Each flag is clear, set by a transfer, or unsure after a W1C that may have met a
+  // raise in flight. Index 0 to 31 is RANGE_FLAGS, 32 to 36 DROP_FLAGS. A set flag must
+  // read set from its due cycle on, counted at the read's address phase. RANGE_DUE and
+  // ALONE_DUE also bound the quiet window before and after a lone transfer.
+  localparam int FLAG_COUNT = 37;
+  localparam int DROP_FIRST = 32;
+  localparam int DROP_DUE = 1;
+  localparam int RANGE_DUE = 64;
+  localparam int ALONE_DUE = 8;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  localparam int FLAG_CLEAR = 0;
+  localparam int FLAG_SET = 1;
+  localparam int FLAG_UNSURE = 2;
+
+  int flag_state [FLAG_COUNT];
+  longint flag_due [FLAG_COUNT];
+  longint flag_due_alone [FLAG_COUNT];
+  longint flag_raised [FLAG_COUNT];
+  longint last_transfer_cycle;
+  longint alone_cycle;
+  longint flags_reset_cycle;
+  longint ahb_phase_cycle [$];
+
+  function automatic void flags_reset();
+    for (int index = 0; index < FLAG_COUNT; index++) begin
+      flag_state[index] = FLAG_CLEAR;
+      flag_due[index] = NEVER;
+      flag_due_alone[index] = NEVER;
+    end
+    last_transfer_cycle = -1000;
+    alone_cycle = -1;
+    flags_reset_cycle = core_cycle;
+  endfunction
+
+  // flags raised by the transfers taken at the coming edge
+  function automatic void flags_raise(input logic [31:0] range_bits, input logic [31:0] drop_bits,
+                                      input int transfers);
+    longint cycle;
+    bit alone;
+    bit raised;
+
+    if (transfers == 0)
+      return;
+    cycle = core_cycle + 1;
+
+    // another transfer soon after a lone one takes its short bound away
+    if (alone_cycle >= 0 && cycle - alone_cycle <= ALONE_DUE)
+      for (int index = 0; index < DROP_FIRST; index++)
+        if (flag_due_alone[index] == alone_cycle + ALONE_DUE)
+          flag_due_alone[index] = NEVER;
+    alone = transfers == 1 && cycle - last_transfer_cycle > RANGE_DUE;
+    alone_cycle = alone ? cycle : -1;
+    last_transfer_cycle = cycle;
+
+    for (int index = 0; index < FLAG_COUNT; index++) begin
+      raised = index < DROP_FIRST ? range_bits[index] : drop_bits[index - DROP_FIRST];
+      if (!raised)
+        continue;
+      flag_raised[index] = cycle;
+      if (flag_state[index] == FLAG_UNSURE)
+        continue;
+      flag_state[index] = FLAG_SET;
+      if (index >= DROP_FIRST && cycle + DROP_DUE < flag_due[index])
+        flag_due[index] = cycle + DROP_DUE;
+      if (index < DROP_FIRST && cycle + RANGE_DUE < flag_due[index])
+        flag_due[index] = cycle + RANGE_DUE;
+      if (index < DROP_FIRST && alone && cycle + ALONE_DUE < flag_due_alone[index])
+        flag_due_alone[index] = cycle + ALONE_DUE;
+    end
+  endfunction
+
+  // W1C writes of the flags and fault bits of STATUS reads, once a transfer ends
+  task automatic flags_observe(input int index);
+    ahb_request_t request;
+    ahb_result_t result;
+    longint phase;
+    longint due;
+    int first;
+    int count;
+    int due_index;
+    bit all_clear;
+
+    request = ahb_requests[index];
+    result = ahb_results[index];
+    phase = ahb_phase_cycle[index];
+    if (!checks_on || phase == NEVER || phase <= flags_reset_cycle)
+      return;
+
+    // A write that ends with ERROR never reached the core. One cut off by a fabric
+    // reset may have cleared its bits or not.
+    if (request.write && (request.address == ADDR_RANGE_FLAGS || request.address == ADDR_DROP_FLAGS) &&
+        result.response != ERROR) begin
+      first = request.address == ADDR_RANGE_FLAGS ? 0 : DROP_FIRST;
+      count = request.address == ADDR_RANGE_FLAGS ? DROP_FIRST : FLAG_COUNT - DROP_FIRST;
+      for (int offset = 0; offset < count; offset++) begin
+        if (!request.data[offset] || flag_state[first + offset] == FLAG_CLEAR)
+          continue;
+        if (result.response == OKAY && flag_raised[first + offset] + RANGE_DUE <= phase) begin
+          flag_state[first + offset] = FLAG_CLEAR;
+          flag_due[first + offset] = NEVER;
+          flag_due_alone[first + offset] = NEVER;
+        end else begin
+          flag_state[first + offset] = FLAG_UNSURE;
+        end
+      end
+    end
+
+    if (!request.write && request.address == ADDR_STATUS && result.response == OKAY) begin
+      for (int group = 0; group < 2; group++) begin
+        first = group == 0 ? 0 : DROP_FIRST;
+        count = group == 0 ? DROP_FIRST : FLAG_COUNT - DROP_FIRST;
+        all_clear = 1'b1;
+        due_index = -1;
+        due = NEVER;
+        for (int offset = 0; offset < count; offset++) begin
+          if (flag_state[first + offset] != FLAG_CLEAR)
+            all_clear = 1'b0;
+          if (flag_state[first + offset] == FLAG_SET && flag_due[first + offset] < due) begin
+            due = flag_due[first + offset];
+            due_index = offset;
+          end
+          if (flag_state[first + offset] == FLAG_SET && flag_due_alone[first + offset] < due) begin
+            due = flag_due_alone[first + offset];
+            due_index = offset;
+          end
+        end
+        if (due <= phase && result.data[8 + group] !== 1'b1)
+          fail($sformatf("STATUS read from core cycle %0d reads %h, %s low since cycle %0d (%s bit %0d)", phase,
+                         result.data, group == 0 ? "RANGE_ANY" : "DROP_ANY", due,
+                         group == 0 ? "RANGE_FLAGS" : "DROP_FLAGS", due_index));
+        if (all_clear && result.data[8 + group] !== 1'b0)
+          fail($sformatf("STATUS read from core cycle %0d reads %h, %s high with every %s bit clear", phase,
+                         result.data, group == 0 ? "RANGE_ANY" : "DROP_ANY", group == 0 ? "RANGE_FLAGS" : "DROP_FLAGS"));
+      end
+    end
+  endtask
+
   // core monitor
   task automatic core_monitor();
     logic [4:0] ready_now;
     logic [265:0] atom;
     int expected_slot;
     string message;
+    logic [31:0] range_before;
+    logic [31:0] drop_before;
+    longint transfers_before;
 
     ready_now = {import_ready, pair_ready};
     if (!checks_on)
@@ -273,6 +415,13 @@ module facc_tb;
     if (!core_reset_event && ready_now != ready_after_drive)
       fail($sformatf("ready changed within a cycle from %b to %b", ready_after_drive, ready_now));
 
+    // the model's flags hold only this cycle's raises until the transfers are taken
+    range_before = model.range_flags;
+    drop_before = model.drop_flags;
+    transfers_before = halves_accepted / 2 + imports_accepted;
+    model.range_flags = '0;
+    model.drop_flags = '0;
+
     // pair and import transfers
     for (int port = 0; port < 4; port++) begin
       if (pair_valid[port] && pair_ready[port] && rst_core_n === 1'b1) begin
@@ -290,6 +439,9 @@ module facc_tb;
       imports_accepted++;
       count_update(int'(import_data[9:0]));
     end
+    flags_raise(model.range_flags, model.drop_flags, int'(halves_accepted / 2 + imports_accepted - transfers_before));
+    model.range_flags |= range_before;
+    model.drop_flags |= drop_before;
 
     // drain output held until taken
     if (drain_hold && !core_reset_event) begin
@@ -487,11 +639,15 @@ module facc_tb;
     logic ready_now;
     logic response_now;
     logic [31:0] data_now;
+    longint edge_cycle;
 
     total = ahb_requests.size();
     ahb_results.delete();
     for (int index = 0; index < total; index++)
       ahb_results.push_back('{32'd0, ABORTED, 0});
+    ahb_phase_cycle.delete();
+    for (int index = 0; index < total; index++)
+      ahb_phase_cycle.push_back(NEVER);
     @(posedge clk_fabric);
     #(DRIVE_NS);
     if (rst_fabric_n !== 1'b1) begin
@@ -509,6 +665,8 @@ module facc_tb;
     while (finished_count < total) begin
       @(fabric_sample);
       if (rst_fabric_n !== 1'b1) begin
+        if (data_index >= 0)
+          flags_observe(data_index);
         ahb_idle();
         return;
       end
@@ -527,6 +685,7 @@ module facc_tb;
           ahb_results[data_index].response = response_now ? ERROR : OKAY;
           ahb_results[data_index].waits = waits;
           finished_count++;
+          flags_observe(data_index);
           data_index = -1;
         end else begin
           if (error_seen)
@@ -542,9 +701,11 @@ module facc_tb;
       taken = address_index >= 0 && ready_now;
 
       @(posedge clk_fabric);
+      edge_cycle = core_cycle;
       #(DRIVE_NS);
       if (taken) begin
         data_index = address_index;
+        ahb_phase_cycle[data_index] = edge_cycle;
         address_index = -1;
         waits = 0;
         error_seen = 1'b0;
@@ -786,6 +947,7 @@ module facc_tb;
     reg_expect(ADDR_DRAIN_COUNT, 32'hffff_ffff, model.drain_count, {what, " DRAIN_COUNT"});
     reg_expect(ADDR_RANGE_FLAGS, 32'hffff_ffff, model.range_flags, {what, " RANGE_FLAGS"});
     reg_expect(ADDR_DROP_FLAGS, 32'h1f, model.drop_flags, {what, " DROP_FLAGS"});
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), {what, " STATUS fault bits"});
   endtask
 
   task automatic clear_flags();
@@ -826,6 +988,7 @@ module facc_tb;
     drain_index = 0;
     drain_hold = 1'b0;
     model.core_reset();
+    flags_reset();
     // ready and drain_valid fall through the synchronizer's clear and the reset tree,
     // which takes up to 0.5 ns, so the monitor judges them from then on
     core_reset_fall = $realtime;
@@ -981,6 +1144,7 @@ module facc_tb;
     check_counters($sformatf("scales %0d %0d", force_scale, energy_scale));
     clear_flags();
     reg_expect(ADDR_RANGE_FLAGS, 32'hffff_ffff, 32'h0, "RANGE_FLAGS after W1C");
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "RANGE_ANY after W1C");
     full_drain();
   endtask
 
@@ -992,7 +1156,73 @@ module facc_tb;
     convert_phase(63, -128, 48);
     convert_phase(-128, 127, 48);
     convert_phase(int'($urandom_range(0, 255)) - 128, int'($urandom_range(0, 255)) - 128, 48);
+    single_flags();
     check_balance("after the conversions");
+  endtask
+
+  // Each flag alone, from a pair with both halves in one bank and one component out of
+  // range, or from a transfer with a dropped slot. STATUS is read a few cycles after the
+  // transfer, while the short bound may apply, and the flags once they have settled.
+  task automatic single_flags();
+    logic [31:0] fields [4];
+    logic [31:0] data;
+    logic [31:0] expected_range;
+    logic [31:0] expected_drop;
+    logic [31:0] flag;
+    logic [11:0] address;
+    int bank;
+    int lane;
+    int port;
+
+    configure(24, 20, 1'b1);
+    clear_flags();
+    for (int index = 0; index < 4 * num_banks + 5; index++) begin
+      core_cycles(RANGE_DUE);
+      expected_range = '0;
+      expected_drop = '0;
+      if (index < 4 * num_banks) begin
+        bank = index / 4;
+        lane = index % 4;
+        for (int field = 0; field < 4; field++)
+          fields[field] = stimulus.random_force();
+        case (index % 3)
+          0: fields[lane] = 32'h7f80_0000;
+          1: fields[lane] = 32'hffc0_0000;
+          default: fields[lane] = stimulus.edge_value(lane == 3 ? 19 : 24, 11);
+        endcase
+        pair_queue[index % 4].push_back(make_pair(stimulus.bank_slot(bank), stimulus.bank_slot(bank), fields[0],
+                                                  fields[1], fields[2], fields[3]));
+        expected_range[index] = 1'b1;
+      end else begin
+        port = index - 4 * num_banks;
+        if (port < 4)
+          pair_queue[port].push_back(stimulus.random_pair(stimulus.dropped_slot(), stimulus.random_slot()));
+        else
+          import_queue.push_back(stimulus.random_import(stimulus.dropped_slot()));
+        expected_drop[port] = 1'b1;
+      end
+      core_cycles(index % 8);
+      reg_read(ADDR_STATUS, data);
+      wait_sources_empty(100);
+      core_cycles(RANGE_DUE);
+      reg_expect(ADDR_RANGE_FLAGS, 32'hffff_ffff, expected_range, $sformatf("flag %0d alone", index));
+      reg_expect(ADDR_DROP_FLAGS, 32'h1f, expected_drop, $sformatf("flag %0d alone", index));
+      reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), $sformatf("fault bits with flag %0d alone", index));
+
+      // a W1C of every other bit keeps the flag, its own clears it
+      address = expected_range != 0 ? ADDR_RANGE_FLAGS : ADDR_DROP_FLAGS;
+      flag = expected_range | expected_drop;
+      reg_write(address, ~flag);
+      reg_expect(address, 32'hffff_ffff, flag, $sformatf("flag %0d after a W1C of every other bit", index));
+      reg_write(address, flag);
+      model.range_flags = '0;
+      model.drop_flags = '0;
+      reg_expect(address, 32'hffff_ffff, 32'h0, $sformatf("flag %0d after its own W1C", index));
+      reg_expect(ADDR_STATUS, 32'h300, 32'h0, $sformatf("fault bits after the W1C of flag %0d", index));
+    end
+    close_ports();
+    check_counters("after each flag alone");
+    full_drain();
   endtask
 
   // directed cases
@@ -1131,6 +1361,48 @@ module facc_tb;
     close_ports();
     check_balance("after the directed cases");
     check_counters("after the directed cases");
+    fault_bits_under_traffic();
+  endtask
+
+  // Transfers that raise a flag among random traffic, with STATUS read back to back.
+  // A flag is cleared only once it is older than the range bound, so the W1C is sure
+  // to take it.
+  task automatic fault_bits_under_traffic();
+    logic [31:0] fields [4];
+    logic [31:0] data;
+    longint target;
+    int port;
+
+    configure(24, 20, 1'b1);
+    pair_mode = MODE_FULL;
+    import_mode = MODE_FULL;
+    for (int trial = 0; trial < 15; trial++) begin
+      reg_read(ADDR_STATUS, data);
+      port = trial % 5;
+      if (port == 4) begin
+        import_queue.push_back(stimulus.random_import(stimulus.dropped_slot()));
+        target = imports_accepted + import_queue.size();
+      end else begin
+        for (int field = 0; field < 4; field++)
+          fields[field] = stimulus.random_force();
+        if (trial % 2 == 0)
+          fields[trial % 4] = 32'h7f80_0000;
+        pair_queue[port].push_back(make_pair(stimulus.random_slot(),
+                                             trial % 2 == 0 ? stimulus.random_slot() : stimulus.dropped_slot(),
+                                             fields[0], fields[1], fields[2], fields[3]));
+        target = pairs_accepted[port] + pair_queue[port].size();
+      end
+      while ((port == 4 ? imports_accepted : pairs_accepted[port]) < target)
+        reg_read(ADDR_STATUS, data);
+      repeat (8)
+        reg_read(ADDR_STATUS, data);
+      clear_flags();
+    end
+    stop_traffic();
+    close_ports();
+    full_drain();
+    check_balance("after flags raised under traffic");
+    check_counters("after flags raised under traffic");
   endtask
 
   // A missing fence count shows only when its source is the last one still queued
@@ -1247,13 +1519,13 @@ module facc_tb;
                                         ADDR_PAIR_COUNT, ADDR_DRAIN_COUNT};
 
     // reset values
-    reg_expect(ADDR_ID, 32'hffff_ffff, 32'hfacc_0100 | 32'(num_banks), "ID");
+    reg_expect(ADDR_ID, 32'hffff_ffff, model.id_value(), "ID");
     reg_expect(ADDR_CTRL, 32'h1, 32'h0, "CTRL reset");
     reg_expect(ADDR_FORCE_SCALE, 32'hff, 32'h0, "FORCE_SCALE reset");
     reg_expect(ADDR_ENERGY_SCALE, 32'hff, 32'h0, "ENERGY_SCALE reset");
     reg_expect(ADDR_STATUS_F, 32'h3, 32'h0, "STATUS_F after the clear");
     reg_expect(ADDR_COMMAND, 32'hffff_ffff, 32'h0, "COMMAND reads 0");
-    reg_expect(ADDR_STATUS, 32'h3f, 32'h08, "STATUS after reset");
+    reg_expect(ADDR_STATUS, 32'hffff_ff3f, 32'h08 | model.status_faults(), "STATUS after reset");
     for (int index = 0; index < 6; index++)
       if (core_addresses[index] != ADDR_STATUS)
         reg_expect(core_addresses[index], 32'hffff_ffff, 32'h0, "core register reset");
@@ -1274,12 +1546,13 @@ module facc_tb;
 
     // read-only and unmapped
     reg_write(ADDR_ID, 32'h1234_5678);
-    reg_expect(ADDR_ID, 32'hffff_ffff, 32'hfacc_0100 | 32'(num_banks), "ID after a write");
+    reg_expect(ADDR_ID, 32'hffff_ffff, model.id_value(), "ID after a write");
     reg_write(ADDR_STATUS_F, 32'hffff_ffff);
     reg_write(ADDR_BIST_FAIL_MAP, 32'hffff_ffff);
     reg_expect(ADDR_BIST_FAIL_MAP, 32'hffff_ffff, 32'h0, "BIST_FAIL_MAP after a write");
     reg_write(ADDR_STATUS, 32'hffff_ffcf);
-    reg_expect(ADDR_STATUS, 32'hff, 32'h08 | (32'(test_bist_done) << 6) | (32'(test_bist_fail) << 7),
+    reg_expect(ADDR_STATUS, 32'hffff_ffff,
+               32'h08 | (32'(test_bist_done) << 6) | (32'(test_bist_fail) << 7) | model.status_faults(),
                "STATUS after a write to read-only bits");
     for (int index = 0; index < 8; index++) begin
       ahb_transfer(1'b1, unmapped[index], 32'hffff_ffff, 3'b010, data, response, waits);
@@ -1335,7 +1608,7 @@ module facc_tb;
       fail("CONFIG_PENDING not set right after a scale write");
     if (ahb_results[2].data[7:0] !== 8'h11 || ahb_results[9].data[7:0] !== 8'h22)
       fail("back-to-back scale writes not read back");
-    if (ahb_results[5].data !== (32'hfacc_0100 | 32'(num_banks)) || ahb_results[10].data !== ahb_results[5].data)
+    if (ahb_results[5].data !== model.id_value() || ahb_results[10].data !== ahb_results[5].data)
       fail("back-to-back ID reads wrong");
     if (ahb_results[7].data[3] !== 1'b1)
       fail("STATUS read back to back not QUIET");
@@ -1379,6 +1652,16 @@ module facc_tb;
     reg_write(ADDR_RANGE_FLAGS, 32'h0000_0010);
     model.range_flags[4] = 1'b0;
     check_counters("after a partial W1C");
+
+    // fault bits ignore writes and fall with the last set flag
+    reg_write(ADDR_STATUS, 32'h300);
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "fault bits after a write to STATUS");
+    reg_write(ADDR_DROP_FLAGS, model.drop_flags);
+    model.drop_flags = '0;
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "DROP_ANY after a W1C of every set drop flag");
+    reg_write(ADDR_RANGE_FLAGS, model.range_flags);
+    model.range_flags = '0;
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "RANGE_ANY after a W1C of every set range flag");
     reg_write(ADDR_IMPORT_COUNT, 32'hffff_ffff);
     model.import_count = 0;
     reg_write(ADDR_DROP_COUNT, 32'h1);
@@ -1413,8 +1696,18 @@ module facc_tb;
     int waits;
     int okay_count;
     int scale;
+    int first_okay;
+    logic [31:0] expected;
 
     configure(5, 7, 1'b1);
+
+    // both fault bits set before the reset, read after the 12 cycles that a
+    // pair may take to reach its bank
+    pair_queue[2].push_back(make_pair(stimulus.random_slot(), stimulus.dropped_slot(), 32'h7f80_0000, 32'h0, 32'h0, 32'h0));
+    wait_sources_empty(100);
+    core_cycles(12);
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "fault bits before the core reset");
+
     drain_ready_mode = READY_RANDOM;
     pair_mode = MODE_FULL;
     import_mode = MODE_FULL;
@@ -1441,7 +1734,7 @@ module facc_tb;
     okay_count = 0;
     for (int attempt = 0; attempt < 200 && okay_count == 0; attempt++) begin
       reg_read(ADDR_STATUS_F, status_first);
-      ahb_transfer(1'b0, ADDR_PAIR_COUNT, 32'h0, 3'b010, data, response, waits);
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'b010, data, response, waits);
       reg_read(ADDR_STATUS_F, status_last);
       if (!status_first[0] && response != OKAY)
         fail("core read after CORE_BUSY fell did not end with OKAY");
@@ -1452,6 +1745,13 @@ module facc_tb;
     end
     if (okay_count == 0)
       fail("core registers never answer after the reset");
+
+    // The copy after the clear races this read, so PORTS_OPEN and QUIET are
+    // left out.
+    expected = (32'(test_bist_done) << 6) | (32'(test_bist_fail) << 7) | model.status_faults();
+    if ((data & 32'hffff_fff6) !== expected)
+      fail($sformatf("first access after the core reset: 0x%03h reads %h, expected %h under mask %h", ADDR_STATUS,
+                     data, expected, 32'hffff_fff6));
     reg_expect(ADDR_FORCE_SCALE, 32'hff, 32'd5, "FORCE_SCALE kept");
     reg_expect(ADDR_ENERGY_SCALE, 32'hff, 32'd7, "ENERGY_SCALE kept");
     wait_config();
@@ -1465,6 +1765,38 @@ module facc_tb;
     check_counters("after the core reset");
     full_drain();
     check_balance("after the core reset");
+
+    // Reads of STATUS back to back from the release of a core reset. Each one
+    // ends with ERROR until the clear is over, so the first OKAY one is taken
+    // within two fabric cycles of the earliest access.
+    write_ctrl(1'b1);
+    wait_config();
+    pair_queue[1].push_back(make_pair(stimulus.dropped_slot(), stimulus.random_slot(), 32'h0, 32'h0, 32'h0, 32'hff80_0000));
+    wait_sources_empty(100);
+    core_cycles(12);
+    reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), "fault bits before the reset under reads");
+    pulse_core_reset();
+    ahb_lock();
+    ahb_requests.delete();
+    for (int index = 0; index < 64; index++)
+      ahb_requests.push_back('{1'b0, ADDR_STATUS, 32'h0, 3'b010});
+    ahb_run();
+    ahb_locked = 1'b0;
+    first_okay = -1;
+    for (int index = 0; index < 64; index++) begin
+      if (first_okay < 0 && ahb_results[index].response == OKAY)
+        first_okay = index;
+      if (first_okay >= 0)
+        check_okay(ADDR_STATUS, ahb_results[index].response, ahb_results[index].waits,
+                   $sformatf("STATUS read %0d after the clear", index));
+    end
+    if (first_okay <= 0)
+      fail($sformatf("STATUS reads from the release of a core reset: first OKAY at read %0d", first_okay));
+    expected = (32'(test_bist_done) << 6) | (32'(test_bist_fail) << 7) | model.status_faults();
+    if ((ahb_results[first_okay].data & 32'hffff_fff6) !== expected)
+      fail($sformatf("first STATUS read after the clear: 0x%03h reads %h, expected %h under mask %h", ADDR_STATUS,
+                     ahb_results[first_okay].data, expected, 32'hffff_fff6));
+    $display("INFO first STATUS read answered after the clear is read %0d of 64", first_okay);
 
     // A core reset in the data phase of a scale write cuts off its copy. The
     // word stays pending through the reset and the clear, and the copy after
@@ -1577,7 +1909,7 @@ module facc_tb;
                  "read after the fabric reset");
     if (ahb_results[0].data[0] !== 1'b0 || ahb_results[1].data[7:0] !== 8'h0 ||
         ahb_results[2].data[7:0] !== 8'h0 || ahb_results[3].data[1:0] !== 2'b00 ||
-        ahb_results[4].data !== (32'hfacc_0100 | 32'(num_banks)))
+        ahb_results[4].data !== model.id_value())
       fail("fabric registers not at their reset values after the fabric reset");
 
     // the core keeps its scales and finishes the drain, the ports stay closed
@@ -1637,6 +1969,7 @@ module facc_tb;
         fail($sformatf("fabric reset in cycle %0d of a W1C left RANGE_FLAGS %h, from %h with pattern %h", cycle,
                        data, all_flags, pattern));
       model.range_flags = data;
+      reg_expect(ADDR_STATUS, 32'h300, model.status_faults(), $sformatf("fault bits after the W1C in cycle %0d", cycle));
       model.drop_flags = 5'h0;
       reg_write(ADDR_DROP_FLAGS, 32'h1f);
       reg_write(ADDR_RANGE_FLAGS, 32'hffff_ffff);
@@ -1673,14 +2006,14 @@ module facc_tb;
   task automatic check_from_scratch(input string what, input int pairs);
     wait_fabric_release();
     wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'hffff_ff3f, 32'h08 | model.status_faults(), {what, " STATUS"});
     reg_expect(ADDR_CTRL, 32'h1, 32'h0, {what, " CTRL"});
     reg_expect(ADDR_FORCE_SCALE, 32'hff, 32'h0, {what, " FORCE_SCALE"});
-    reg_expect(ADDR_STATUS, 32'h3f, 32'h08, {what, " STATUS"});
     check_counters(what);
     configure(int'($urandom_range(0, 40)), int'($urandom_range(0, 40)), 1'b1);
     for (int index = 0; index < pairs; index++)
       pair_queue[index % 4].push_back(stimulus.random_pair(stimulus.random_slot(), stimulus.random_slot()));
-    pair_queue[0].push_back(make_pair(stimulus.random_slot(), stimulus.random_slot(), 32'h7f80_0000, 32'h0, 32'h0, 32'h0));
+    pair_queue[0].push_back(make_pair(stimulus.random_slot(), stimulus.dropped_slot(), 32'h7f80_0000, 32'h0, 32'h0, 32'h0));
     wait_sources_empty(500);
     close_ports();
     check_counters(what);
@@ -1988,10 +2321,11 @@ module facc_tb;
     num_banks = 7;
     model = new(num_banks);
     stimulus = new(num_banks);
+    flags_reset();
 
     initial_reset();
     reg_read(ADDR_ID, id);
-    if (id[31:8] !== 24'hfacc01 || id[7:0] < 8'd4 || id[7:0] > 8'd7)
+    if (id[31:8] !== {16'hfacc, ID_VERSION} || id[7:0] < 8'd4 || id[7:0] > 8'd7)
       fail($sformatf("ID reads %h", id));
     num_banks = int'(id[7:0]);
     model = new(num_banks);
