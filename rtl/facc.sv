@@ -77,6 +77,8 @@ module facc #(
   logic [7:0] port_drop_count;
 
   logic import_port_ready;
+  logic ahb_ready_out;
+  logic ahb_response;
   logic [NUM_BANKS-1:0] import_push_hit;
   logic [6:0] import_push_row;
   logic [255:0] import_push_data;
@@ -129,7 +131,7 @@ module facc #(
   logic [31:0] fabric_rdata;
   logic fabric_config_send;
   logic fabric_config_abort;
-  logic [16:0] fabric_config_word;
+  logic [18:0] fabric_config_word;
   logic fabric_config_idle;
   logic fabric_config_busy;
   logic fabric_core_busy;
@@ -140,7 +142,7 @@ module facc #(
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
   logic config_take;
-  logic [16:0] config_word;
+  logic [18:0] config_word;
   logic core_busy;
   logic fabric_in_reset;
 
@@ -166,13 +168,15 @@ module facc #(
   assign pair_data[2] = pair2_data;
   assign pair_data[3] = pair3_data;
 
-  // ready and valid fall with the reset, whatever the state of their registers
+  // port handshakes take their reset values with the reset, whatever the state of their registers
   assign pair0_ready = pair_ready[0] && rst_core_sync_n;
   assign pair1_ready = pair_ready[1] && rst_core_sync_n;
   assign pair2_ready = pair_ready[2] && rst_core_sync_n;
   assign pair3_ready = pair_ready[3] && rst_core_sync_n;
   assign import_ready = import_port_ready && rst_core_sync_n;
   assign drain_valid = drain_output_valid && rst_core_sync_n;
+  assign ahb_hreadyout = ahb_ready_out || !rst_fabric_sync_n;
+  assign ahb_hresp = ahb_response && rst_fabric_sync_n;
 
   for (genvar port = 0; port < 4; port++) begin : gen_port
     facc_pair_port #(
@@ -428,8 +432,8 @@ module facc #(
     .hwdata              (ahb_hwdata),
     .hready              (ahb_hready),
     .hrdata              (ahb_hrdata),
-    .hreadyout           (ahb_hreadyout),
-    .hresp               (ahb_hresp),
+    .hreadyout           (ahb_ready_out),
+    .hresp               (ahb_response),
     .fabric_start        (fabric_start),
     .fabric_abort        (fabric_abort),
     .fabric_write        (fabric_write),

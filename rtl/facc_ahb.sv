@@ -32,7 +32,7 @@ module facc_ahb #(
 
     output logic        fabric_config_send,
     output logic        fabric_config_abort,
-    output logic [16:0] fabric_config_word,
+    output logic [18:0] fabric_config_word,
     input  logic        fabric_config_idle,
     input  logic        fabric_config_busy,
 
@@ -74,6 +74,8 @@ module facc_ahb #(
   logic        port_enable;
   logic [7:0]  force_scale;
   logic [7:0]  energy_scale;
+  logic        force_scale_written;
+  logic        energy_scale_written;
   logic        port_enable_next;
   logic [7:0]  force_scale_next;
   logic [7:0]  energy_scale_next;
@@ -184,11 +186,29 @@ module facc_ahb #(
     end
   end
 
+  // a scale goes to the core only once software has written it since the fabric
+  // reset, because the core keeps its own scales through a fabric reset alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_scale_written <= 1'b0;
+    end else if (write_force_scale) begin
+      force_scale_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_scale_written <= 1'b0;
+    end else if (write_energy_scale) begin
+      energy_scale_written <= 1'b1;
+    end
+  end
+
   // configuration copy
   assign config_write = write_ctrl || write_force_scale || write_energy_scale;
   assign fabric_config_send = config_dirty && fabric_config_idle && !fabric_core_busy;
   assign fabric_config_abort = fabric_config_busy && fabric_core_busy;
-  assign fabric_config_word = {port_enable, force_scale, energy_scale};
+  assign fabric_config_word = {port_enable, force_scale_written, force_scale, energy_scale_written, energy_scale};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -13,7 +13,7 @@ module facc_core_regs #(
     output logic [31:0]            access_rdata,
 
     input  logic                   config_take,
-    input  logic [16:0]            config_word,
+    input  logic [18:0]            config_word,
     input  logic                   fabric_in_reset,
     output logic                   core_busy,
 
@@ -127,16 +127,23 @@ module facc_core_regs #(
     end else if (fabric_in_reset) begin
       port_enable <= 1'b0;
     end else if (config_take) begin
-      port_enable <= config_word[16];
+      port_enable <= config_word[18];
+    end
+  end
+
+  // a scale field is taken only if its load bit is set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_scale <= '0;
+    end else if (config_take && config_word[17]) begin
+      force_scale <= config_word[16:9];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      force_scale <= '0;
       energy_scale <= '0;
-    end else if (config_take) begin
-      force_scale <= config_word[15:8];
+    end else if (config_take && config_word[8]) begin
       energy_scale <= config_word[7:0];
     end
   end

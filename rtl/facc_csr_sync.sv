@@ -15,7 +15,7 @@ module facc_csr_sync (
 
     input  logic        fabric_config_send,
     input  logic        fabric_config_abort,
-    input  logic [16:0] fabric_config_word,
+    input  logic [18:0] fabric_config_word,
     output logic        fabric_config_idle,
     output logic        fabric_config_busy,
 
@@ -29,7 +29,7 @@ module facc_csr_sync (
     input  logic [31:0] access_rdata,
 
     output logic        config_take,
-    output logic [16:0] config_word,
+    output logic [18:0] config_word,
 
     input  logic        core_busy,
     output logic        fabric_in_reset
@@ -41,7 +41,7 @@ module facc_csr_sync (
   logic [31:0] request_wdata;
   logic        acknowledge_synced;
   logic        config_request;
-  logic [16:0] config_held;
+  logic [18:0] config_held;
   logic        config_acknowledge_synced;
   logic        core_busy_synced;
   logic        core_busy_last;
