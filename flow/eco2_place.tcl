@@ -25,41 +25,7 @@ if {$start_count != $def_count} {
 }
 puts "eco2: start layout $start_def, sha256 $digest, $start_count cells"
 
-# spare rule
-# one group on every square of a 15 um grid whose rows cover at least half of it, at a
-# place within the square that has free sites, lies outside the keep-out and is near an
-# ungated net of each clock that the square needs
-set pitch 15.0
-set min_row_share 0.5
-set keepout_margin_ps 10.0
-set keepout_distance 1.5
-set clock_reach 8.0
-set fabric_reach_from 15.0
-set group_kinds {
-    dff  SDFHx1_ASAP7_75t_R
-    icg  ICGx1_ASAP7_75t_SL
-    tielo TIELOx1_ASAP7_75t_R
-    tiehi TIEHIx1_ASAP7_75t_R
-    inv0 INVx1_ASAP7_75t_R
-    inv1 INVx1_ASAP7_75t_R
-    nand2 NAND2x1_ASAP7_75t_R
-    nor2 NOR2x1_ASAP7_75t_R
-    aoi21 AOI21x1_ASAP7_75t_R
-    oai22 OAI22x1_ASAP7_75t_R
-    buf0 BUFx2_ASAP7_75t_R
-    buf1 BUFx2_ASAP7_75t_R
-    buf2 BUFx2_ASAP7_75t_R
-}
-set first_row_kinds {dff icg tielo tiehi}
-set group_area 0.0
-foreach {kind master_name} $group_kinds {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco2: no cell $master_name"
-    }
-    set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
-}
-puts [format "eco2: a group holds %d cells on %.3f um2" [expr {[llength $group_kinds] / 2}] $group_area]
+source flow/spare_rule.tcl
 
 # keep-out
 # every endpoint within the margin in the 1.1 sign-off run (any mode, SS and FF, setup and
@@ -151,12 +117,8 @@ foreach name [lsort [dict keys $keep_nets]] {
 close $report
 
 # maps in 1 um bins: free sites (the fillers' area), rows, keep-out
-proc bin_key {x y} {
-    return "[expr {int(floor($x))}],[expr {int(floor($y))}]"
-}
 set free [dict create]
 set row_bins [dict create]
-set keep_bins [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(FILLER|DECAP)} $master]} continue
@@ -178,30 +140,8 @@ foreach row [$block getRows] {
         dict set row_bins [bin_key $x $y] 1
     }
 }
-foreach name [dict keys $keep_cells] {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {int(floor([$box xMin] / double($unit) - $keepout_distance))}]
-    set x1 [expr {int(floor([$box xMax] / double($unit) + $keepout_distance))}]
-    set y0 [expr {int(floor([$box yMin] / double($unit) - $keepout_distance))}]
-    set y1 [expr {int(floor([$box yMax] / double($unit) + $keepout_distance))}]
-    for {set x $x0} {$x <= $x1} {incr x} {
-        for {set y $y0} {$y <= $y1} {incr y} {
-            dict set keep_bins "$x,$y" 1
-        }
-    }
-}
+set keep_bins [keep_bin_map $block [dict keys $keep_cells] $keepout_distance]
 
-proc free_area {free x y} {
-    set total 0.0
-    for {set i [expr {int(floor($x)) - 3}]} {$i <= int(floor($x)) + 2} {incr i} {
-        for {set j [expr {int(floor($y)) - 1}]} {$j <= int(floor($y)) + 1} {incr j} {
-            if {[dict exists $free "$i,$j"]} {
-                set total [expr {$total + [dict get $free "$i,$j"]}]
-            }
-        }
-    }
-    return $total
-}
 
 # clock trees
 set core_classes [clock_tree_nets $block clk_core]
@@ -219,185 +159,8 @@ foreach {clock classes} [list clk_core $core_classes clk_fabric $fabric_classes]
 # registers or clock gates
 set reach_levels {ungated root trunk}
 
-# regions
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($unit)}]
-set core_y0 [expr {[$core yMin] / double($unit)}]
-set core_x1 [expr {[$core xMax] / double($unit)}]
-set core_y1 [expr {[$core yMax] / double($unit)}]
-set macro_top $core_y0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / double($unit))}]
-    }
-}
-set north_from [expr {$core_y1 - 20.0}]
-proc region_of {y} {
-    if {$y >= $::north_from} {
-        return north
-    } elseif {$y >= $::macro_top} {
-        return upper
-    }
-    return channel
-}
-
-# group places
-set squares_x [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
-set squares_y [expr {int(ceil(($core_y1 - $core_y0) / $pitch))}]
-set targets {}
-set unreached 0
-for {set j 0} {$j < $squares_y} {incr j} {
-    for {set i 0} {$i < $squares_x} {incr i} {
-        set x0 [expr {$core_x0 + $i * $pitch}]
-        set y0 [expr {$core_y0 + $j * $pitch}]
-        set x1 [expr {min($x0 + $pitch, $core_x1)}]
-        set y1 [expr {min($y0 + $pitch, $core_y1)}]
-        set rows 0
-        set bins 0
-        for {set x [expr {int(floor($x0))}]} {$x < $x1} {incr x} {
-            for {set y [expr {int(floor($y0))}]} {$y < $y1} {incr y} {
-                incr bins
-                if {[dict exists $row_bins "$x,$y"]} {
-                    incr rows
-                }
-            }
-        }
-        if {$rows < $min_row_share * $pitch * $pitch} continue
-        set centre_x [expr {($x0 + $x1) / 2.0}]
-        set centre_y [expr {($y0 + $y1) / 2.0}]
-        set needs_fabric 0
-        if {[region_of $centre_y] eq "north"} {
-            set fabric [nearest_clock_net $fabric_buckets $centre_x $centre_y $reach_levels $fabric_reach_from]
-            if {[lindex $fabric 3] >= 0} {
-                set needs_fabric 1
-            }
-        }
-        set best {}
-        set best_score 1e9
-        for {set x [expr {$x0 + 3.5}]} {$x <= $x1 - 3.0} {set x [expr {$x + 1.0}]} {
-            for {set y [expr {$y0 + 1.5}]} {$y <= $y1 - 1.5} {set y [expr {$y + 1.0}]} {
-                if {![dict exists $row_bins [bin_key $x $y]]} continue
-                set kept 0
-                for {set i_bin [expr {int(floor($x)) - 3}]} {$i_bin <= int(floor($x)) + 3} {incr i_bin} {
-                    for {set j_bin [expr {int(floor($y)) - 2}]} {$j_bin <= int(floor($y)) + 1} {incr j_bin} {
-                        if {[dict exists $keep_bins "$i_bin,$j_bin"]} {
-                            set kept 1
-                        }
-                    }
-                }
-                if {$kept} continue
-                set room [free_area $free $x $y]
-                if {$room < 1.5 * $group_area} continue
-                set core_net [nearest_clock_net $core_buckets $x $y $reach_levels $clock_reach]
-                set reached [expr {[lindex $core_net 3] >= 0}]
-                if {$needs_fabric} {
-                    set fabric_net [nearest_clock_net $fabric_buckets $x $y $reach_levels $clock_reach]
-                    if {[lindex $fabric_net 3] < 0} {
-                        set reached 0
-                    }
-                }
-                # a place in clock reach always wins; among those, the square's centre and room
-                set score [expr {abs($x - $centre_x) + abs($y - $centre_y) - 0.5 * $room + ($reached ? 0 : 1000)}]
-                if {$score < $best_score} {
-                    set best_score $score
-                    set best [list $x $y $reached $needs_fabric]
-                }
-            }
-        }
-        if {![llength $best]} {
-            puts "eco2: square $i,$j has rows but no free place outside the keep-out"
-            continue
-        }
-        if {![lindex $best 2]} {
-            puts "eco2: square $i,$j has its best place [lrange $best 0 1] beyond clock reach (fabric needed: $needs_fabric)"
-            incr unreached
-        }
-        lappend targets $best
-    }
-}
-puts "eco2: [llength $targets] groups on $squares_x by $squares_y squares of $pitch um, $unreached beyond clock reach at their target"
-
-# spare cells
 remove_fillers
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-set spares {}
-set spare_nets {}
-set group 0
-foreach target $targets {
-    lassign $target x y reached needs_fabric
-    incr group
-    set prefix [format "spare_%s_g%03d" [region_of $y] $group]
-    set low [odb::dbNet_create $block ${prefix}_low]
-    lappend spare_nets $low
-    set first_x [expr {$x - 1.4}]
-    set second_x [expr {$x - 1.4}]
-    foreach {kind master_name} $group_kinds {
-        set master [[ord::get_db] findMaster $master_name]
-        set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-        if {$kind in $first_row_kinds} {
-            set place_x $first_x
-            set place_y $y
-            set first_x [expr {$first_x + double([$master getWidth]) / $unit}]
-        } else {
-            set place_x $second_x
-            set place_y [expr {$y - 0.27}]
-            set second_x [expr {$second_x + double([$master getWidth]) / $unit}]
-        }
-        $inst setLocation [expr {int($place_x * $unit)}] [expr {int($place_y * $unit)}]
-        $inst setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $low
-            } elseif {$kind eq "tielo" && [$iterm isOutputSignal]} {
-                $iterm connect $low
-            }
-        }
-        lappend spares $inst
-    }
-}
-puts "eco2: [llength $spares] spare cells in [llength $targets] groups, [llength $spare_nets] tie nets"
-
-# legalize the spares alone
-# the keep-out stands as placement blockages while the spares are legalized, and is
-# taken away again afterwards
-set blockages {}
-set margin [expr {int($keepout_distance * $unit)}]
-foreach name [dict keys $keep_cells] {
-    set box [[$block findInst $name] getBBox]
-    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-}
-
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} continue
-    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        puts "eco2: start cell $name moved or changed"
-        incr moved
-    }
-}
-if {$moved} {
-    error "eco2: $moved start cells moved or changed"
-}
+source flow/spare_groups.tcl
 
 # places clear of the held wires
 # the start layout's wires stay where they are, so each spare is moved on, if need be,

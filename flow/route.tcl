@@ -1,4 +1,4 @@
-set previous_stage cts
+set previous_stage spares
 set corners {SS FF}
 set clock_tree_built 1
 source flow/setup.tcl

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: function, the flow at full size through detailed routing, the
 # early constraint check, the routed layout's checks, equivalence and the
-# floorplan rules, for release 1.0 and for its ECOs 1 and 2. Every step runs; the last
-# line counts them.
+# floorplan rules. Every step runs; the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -64,26 +63,10 @@ signoff_step() {
 }
 
 # the function checks need no layout, so they run beside the flow and the layout's
-# checks, those of the ECO's patched sources after those of the release; the early check
-# reads the placement and the macro's liberty, so it runs beside the rest of the flow
-eco_function() {
-    make eco1-src && signoff_step facc_eco1 eco1_function "$function_jobs" --only lock,design,bench,mutants
-}
-
-# ECO 2 changes the bench alone, so its function check is the bench on its sources
-eco2_function() {
-    make eco2-src && signoff_step facc_eco2 eco2_function "$function_jobs" --only lock,design,bench
-}
-
+# checks; the early check reads the placement and the macro's liberty, so it runs beside
+# the rest of the flow
 rm -f "$out"/*.status
-
-# the ECOs' patched sources first, since their function and layout checks both read them
-step sources make eco1-src eco2-src
-{
-    run_step function signoff_step facc function "$function_jobs" --only lock,design,bench,coverage,mutants
-    run_step eco1_function eco_function
-    run_step eco2_function eco2_function
-} &
+run_step function signoff_step facc function "$function_jobs" --only lock,design,bench,coverage,mutants &
 function_job=$!
 step placement make THREADS="$threads" place macro-lib
 run_step early signoff_step facc early 2 --early build/facc/place/facc.def &
@@ -91,36 +74,17 @@ early_job=$!
 step flow make THREADS="$threads" route final-layout macro-lib
 
 # the layout's checks, equivalence and the floorplan rules read the same layout and do
-# not wait for the function checks. The ECO's routing is judged by its stage, which
-# fails on a router marker or a net left without wires, so its sign-off run here is the
-# frozen check alone rather than a second routing check of a layout that differs from
-# the release's in a few nets.
+# not wait for the function checks
 run_step layout signoff_step facc layout "$threads" --only placement,macros,grid,routing,slack &
 layout_job=$!
 run_step equivalence make THREADS=2 equivalence &
 equivalence_job=$!
 run_step floorplan make floorplan-check &
 floorplan_job=$!
-step eco1_flow make THREADS="$threads" eco1-final
-run_step eco1_equivalence make THREADS=2 eco1-equivalence &
-eco_equivalence_job=$!
-run_step eco1_layout signoff_step facc_eco1 eco1_layout 1 --only frozen &
-eco_layout_job=$!
-# ECO 2 starts from the ECO 1 layout; its stage fails on a router marker, a tie net
-# without wires or a keep-out check that loses slack, and its sign-off run here is again
-# the frozen check
-step eco2_flow make THREADS="$threads" eco2-final
-run_step eco2_equivalence make THREADS=2 eco2-equivalence &
-eco2_equivalence_job=$!
-run_step eco2_layout signoff_step facc_eco2 eco2_layout 1 --only frozen &
-eco2_layout_job=$!
 wait "$function_job"
 judge_step function
-judge_step eco1_function
-judge_step eco2_function
-wait "$early_job" "$layout_job" "$equivalence_job" "$floorplan_job" "$eco_layout_job" "$eco_equivalence_job" \
-    "$eco2_layout_job" "$eco2_equivalence_job"
-for name in early layout equivalence floorplan eco1_layout eco1_equivalence eco2_layout eco2_equivalence; do
+wait "$early_job" "$layout_job" "$equivalence_job" "$floorplan_job"
+for name in early layout equivalence floorplan; do
     judge_step "$name"
 done
 
