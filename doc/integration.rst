@@ -260,15 +260,14 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and asserted asynchronously.
-Each is released through a synchronizer of its own domain, so logic leaves reset
-at the second or third rising edge of its clock after the pin rises.
-``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
-``rst_fabric_n`` for at least 4 ``clk_fabric`` cycles, with both clocks running.
+Each is released through a synchronizer of its own domain. The minimum length of
+each reset, with both clocks running, and the edge from which the logic of each
+domain runs after the pin rises are given in the interface specification, section
+Clocks and resets.
 
 After ``rst_core_n`` is released the block writes every macro row to zero, which
-takes about 140 core cycles, and the ports stay closed until ``CTRL.PORT_EN`` is
-written. What each reset does alone and together is given in the interface
-specification, section Reset behaviour.
+takes about 140 core cycles. What each reset does alone and together, and when the
+ports open again, is given in the interface specification, section Reset behaviour.
 
 ``rst_core_n`` enters on the north edge between the ``pair3_`` and ``import_``
 pins, because in scan capture it reaches the ready outputs through the
@@ -312,12 +311,13 @@ either pin is high.
 MBIST
 ~~~~~
 
-A BIST run is started by a rising edge of ``test_bist_start`` (asynchronous) or by
+A BIST run is started by a rising edge of ``test_bist_start`` (asynchronous, with
+the pulse widths of the interface specification, section Built-in self-test) or by
 writing ``COMMAND.BIST_START``. It is taken only while ``STATUS.QUIET`` is high.
-Otherwise it is refused and sets ``STATUS.BIST_REFUSED``. After a reset the pair
-and import ports stay closed until ``CTRL.PORT_EN`` is written, so a tester can
-start BIST from the pin straight after reset, once the memory clear has ended. An
-edge of ``test_bist_start`` during that clear is ignored.
+Otherwise it is refused and sets ``STATUS.BIST_REFUSED``. After a reset of both
+domains the pair and import ports stay closed until ``CTRL.PORT_EN`` is written, so
+a tester can start BIST from the pin straight after reset, once the memory clear
+has ended. An edge of ``test_bist_start`` during that clear is ignored.
 
 A taken run lowers ``test_bist_done`` and ``test_bist_fail``, tests every macro at
 once with March C- over a solid and a checkerboard background, and writes every

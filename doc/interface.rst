@@ -36,8 +36,14 @@ Clocks and resets
 Both clocks must run while either reset is asserted. ``rst_core_n`` must stay low
 for at least 8 ``clk_core`` cycles and ``rst_fabric_n`` for at least 4
 ``clk_fabric`` cycles. Each reset is released inside the block through a
-synchronizer of its own domain, so the first edge at which logic leaves reset is
-the second or third rising edge of that clock after the pin rises.
+synchronizer of its own domain. The synchronizer's output rises at the second or
+third rising edge of that clock after the pin rises, and logic runs from the next
+edge, so the AHB port takes its first transfer at the third or fourth rising edge
+of ``clk_fabric`` after ``rst_fabric_n`` rises.
+
+Each clock may run with a longer period than stated. Figures counted in cycles of
+the other clock hold at the stated periods, and with a slower core clock
+``rst_fabric_n`` must also stay low for at least 2 ``clk_core`` cycles.
 
 Pair result ports
 -----------------
@@ -212,7 +218,8 @@ is taken. ``STATUS.DRAIN_BUSY`` falls after the last atom has been taken.
 
 Pairs and imports may arrive during a drain. Each such update is contained in
 exactly one drain: in this one if it is added before its slot is read, otherwise
-in the next one.
+in the next one. Updates from one pair port, or from the import, to one slot are
+added in the order in which they were accepted.
 
 AHB-Lite slave
 --------------
@@ -267,17 +274,18 @@ the core domain is passed to the core through a handshake and completes with
 OKAY after 4 to 12 wait states. The two-cycle ERROR response (``ahb_hresp`` high
 with ``ahb_hreadyout`` low, then both high) ends:
 
-* a transfer whose size is not a word or whose ``ahb_haddr[1:0]`` is not zero,
+* a transfer whose size is not a word or whose ``ahb_haddr[1:0]`` is not zero, at
+  any address,
 * a transfer to a core-domain register while ``STATUS_F.CORE_BUSY`` is high,
 * a transfer to a core-domain register that is waiting when
   ``STATUS_F.CORE_BUSY`` rises. Its handshake is withdrawn and it has no effect.
 
 A read of an address that no register uses returns zero and a write to it is
-ignored, both with OKAY, in either domain's range and whatever the state of
-``CORE_BUSY``. A write to a read-only register is ignored with OKAY, and
-``ahb_hrdata`` keeps its last value after a write.
-While the fabric domain is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-low and no transfer is taken.
+ignored, both with OKAY and no wait state, in either domain's range and whatever
+the state of ``CORE_BUSY``. A write to a read-only register is ignored with OKAY,
+and ``ahb_hrdata`` keeps its last value after a write.
+As soon as ``rst_fabric_n`` is asserted, and until the fabric domain leaves reset,
+``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no transfer is taken.
 
 Registers
 ~~~~~~~~~
@@ -384,8 +392,8 @@ takes the drain and refuses the BIST. Reserved bits read 0. ``PAIR_COUNT`` and `
 accepted transfer, whether or not its updates are dropped. ``CONFIG_PENDING``
 is set from the end of the data phase of the write that starts a copy.
 ``QUIET`` is high when the ports are closed, every accepted update
-has been added and no drain runs. ``BIST_DONE`` and ``BIST_FAIL`` follow the pins
-``test_bist_done`` and ``test_bist_fail``.
+has been added, and neither a drain nor a BIST run is under way. ``BIST_DONE`` and
+``BIST_FAIL`` follow the pins ``test_bist_done`` and ``test_bist_fail``.
 
 ``RANGE_ANY`` is high while any bit of ``RANGE_FLAGS`` is set, and ``DROP_ANY``
 while any bit of ``DROP_FLAGS`` is set, so one read of ``STATUS`` shows every
@@ -397,9 +405,10 @@ and is low after a core reset. Writes to these bits are ignored.
 A drop flag is set in every read whose address phase is taken after the transfer
 that raised it was accepted. A range flag is set in every read whose address phase is
 taken at least 64 ``clk_core`` cycles after that transfer, or 8 cycles if no other
-transfer was accepted in the 64 cycles before it or the 8 after it. A flag that a W1C
-write has cleared is raised again only by a transfer accepted less than 64 cycles
-before the address phase of that write, or later.
+transfer, on any port and in the same cycle included, was accepted in the 64 cycles
+before it or the 8 after it. A flag that a W1C write has cleared is raised again
+only by a transfer accepted less than 64 cycles before the address phase of that
+write, or later.
 
 Revisions
 ~~~~~~~~~
@@ -416,22 +425,27 @@ Revisions
    * - 1.1
      - 2
      - ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY``; the version in ``ID``. Made as a functional ECO on the 1.0 layout, with no change to the ports, their timing or the pin order.
+   * - 1.3
+     - 2
+     - what a configuration copy carries after a fabric reset (section Configuration), and the values of ``ahb_hreadyout`` and ``ahb_hresp`` from the assertion of ``rst_fabric_n`` (section AHB-Lite slave).
 
 Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL``, ``FORCE_SCALE`` and ``ENERGY_SCALE`` are held in the fabric domain and
 copied to the core as one word. A copy starts after each write to one of them,
-and once more each time ``STATUS_F.CORE_BUSY`` falls, so a core that was reset
-alone gets back the configuration that software wrote. ``CONFIG_PENDING`` is high
-from the write until the core holds the new word. A fabric reset alone sends
-nothing to the core: the core keeps its scales, closes the pair and import ports
-as soon as it sees the fabric reset, and opens them again only after software has
-written ``CTRL.PORT_EN``. A core never converts with scale values that it did not
-receive from a write or from the copy after its own reset. A new scale takes
-effect in the core at once, so software changes the scales only while the sums
-are empty, after a drain. ``CORE_BUSY`` reads 1 for the first two fabric cycles
-after a fabric reset, while its synchronizer fills.
+and once more when ``STATUS_F.CORE_BUSY`` falls at the end of the memory clear
+after a core reset, so a core that was reset alone gets back the values that the
+three registers hold. ``CONFIG_PENDING`` is high from the write until the core
+holds the new word. A fabric reset alone sends nothing to the core: the core keeps
+its scales, closes the pair and import ports as soon as it sees the fabric reset,
+and opens them again only after software has written ``CTRL.PORT_EN``. After a
+fabric reset a copy carries ``PORT_EN`` and only those scales that software has
+written since that reset, and the core keeps the others. A core never converts
+with scale values that it did not receive from a write or from the copy after its
+own reset. A new scale takes effect in the core at once, so software changes the
+scales only while the sums are empty, after a drain. ``CORE_BUSY`` reads 1 for
+the first two fabric cycles after a fabric reset, while its synchronizer fills.
 
 Ports open
 ~~~~~~~~~~
@@ -458,7 +472,7 @@ Built-in self-test
      - description
    * - ``test_bist_start``
      - in
-     - a rising edge requests a BIST run. Asynchronous.
+     - a rising edge requests a BIST run. Asynchronous. The pin must stay low for at least 2 ``clk_core`` cycles before the edge and high for at least 2 after it.
    * - ``test_bist_done``
      - out
      - the last BIST run has finished
@@ -522,7 +536,7 @@ Reset behaviour
    * - ``rst_fabric_n`` low
      - the AHB port returns to its reset state and fabric registers take their reset values. The core keeps its sums, scales, flags and counters, finishes updates already accepted and any running drain or BIST, and closes the pair and import ports within 4 core cycles.
    * - ``rst_fabric_n`` released
-     - the AHB port takes transfers from the first address phase after the synchronized release. The ports stay closed until ``CTRL.PORT_EN`` is written.
+     - the AHB port takes transfers from the edge given under Clocks and resets. The ports stay closed until ``CTRL.PORT_EN`` is written.
    * - both together
      - as a core reset, with fabric registers at their reset values, so the ports stay closed.
 
@@ -539,7 +553,7 @@ Where requests meet
    * - the same slot in consecutive cycles, from any ports
      - every update is added, each exactly once
    * - ``slot_a`` equal to ``slot_b``
-     - the forces cancel exactly and the slot receives the energy twice
+     - the slot receives the energy twice, and the forces cancel exactly, except a force of exactly ``-2^63 / 2^Sf``, which leaves ``-2^63`` and sets the range flag (see Conversion)
    * - an import and a pair update to one slot
      - both are added, in either order, with the same sum
    * - a drain and an update to one slot
