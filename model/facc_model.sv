@@ -83,6 +83,23 @@ package facc_model_pkg;
     int force_scale;
     int energy_scale;
 
+    // fabric copies of the scales, each sent only once written since the fabric reset
+    int fabric_force_scale;
+    int fabric_energy_scale;
+    bit force_scale_written;
+    bit energy_scale_written;
+    bit copy_pending;
+
+    // A fabric reset during a copy leaves the core with the old word or the new
+    // one. Each pair then adds at the old scales, and the first drained atom that
+    // tells them apart settles the choice for every slot.
+    bit cut_valid;
+    int cut_force_scale;
+    int cut_energy_scale;
+    int cut_choice;
+    sums_t cut_offset [MAX_SLOTS];
+    bit cut_touched [MAX_SLOTS];
+
     sums_t total [MAX_SLOTS];
     sums_t drained [MAX_SLOTS];
     sums_t unsure [MAX_SLOTS][$];
@@ -105,6 +122,7 @@ package facc_model_pkg;
       force_scale = 0;
       energy_scale = 0;
       exclude_valid = 1'b0;
+      fabric_reset();
       core_reset();
     endfunction
 
@@ -127,8 +145,11 @@ package facc_model_pkg;
         drained[slot] = '0;
         unsure[slot].delete();
         seen[slot] = 1'b0;
+        cut_offset[slot] = '0;
+        cut_touched[slot] = 1'b0;
       end
       window_open = 1'b0;
+      cut_choice = -1;
     endfunction
 
     function void core_reset();
@@ -140,6 +161,52 @@ package facc_model_pkg;
       drop_count = '0;
       drain_count = '0;
       loose_atoms = 0;
+      // the copy after the memory clear carries the fabric registers as they are
+      force_scale = fabric_force_scale;
+      energy_scale = fabric_energy_scale;
+      copy_pending = 1'b0;
+      cut_valid = 1'b0;
+    endfunction
+
+    // configuration copy
+    function void write_force_scale(input logic [7:0] value);
+      fabric_force_scale = signed_byte(value);
+      force_scale_written = 1'b1;
+      copy_pending = 1'b1;
+    endfunction
+
+    function void write_energy_scale(input logic [7:0] value);
+      fabric_energy_scale = signed_byte(value);
+      energy_scale_written = 1'b1;
+      copy_pending = 1'b1;
+    endfunction
+
+    function void take_config();
+      if (force_scale_written) begin
+        force_scale = fabric_force_scale;
+        cut_force_scale = fabric_force_scale;
+      end
+      if (energy_scale_written) begin
+        energy_scale = fabric_energy_scale;
+        cut_energy_scale = fabric_energy_scale;
+      end
+      if (cut_force_scale == force_scale && cut_energy_scale == energy_scale)
+        cut_valid = 1'b0;
+      copy_pending = 1'b0;
+    endfunction
+
+    function void fabric_reset();
+      if (copy_pending) begin
+        cut_valid = 1'b1;
+        cut_choice = -1;
+        cut_force_scale = force_scale_written ? fabric_force_scale : force_scale;
+        cut_energy_scale = energy_scale_written ? fabric_energy_scale : energy_scale;
+      end
+      fabric_force_scale = 0;
+      fabric_energy_scale = 0;
+      force_scale_written = 1'b0;
+      energy_scale_written = 1'b0;
+      copy_pending = 1'b0;
     endfunction
 
     // updates
@@ -153,7 +220,9 @@ package facc_model_pkg;
     function void half_update(int port, int slot, logic [31:0] fx, logic [31:0] fy, logic [31:0] fz,
                               logic [31:0] energy);
       sums_t value;
+      sums_t other;
       bit fault;
+      bit other_fault;
       logic [31:0] component [4];
 
       if (slot >= slots()) begin
@@ -169,7 +238,12 @@ package facc_model_pkg;
         value[lane] = conv(component[lane], lane == 3 ? energy_scale - 1 : force_scale, fault);
         if (fault)
           range_flags[4 * (slot / 128) + lane] = 1'b1;
+        if (cut_valid) begin
+          other[lane] = conv(component[lane], lane == 3 ? cut_energy_scale - 1 : cut_force_scale, other_fault);
+          cut_offset[slot][lane] = cut_offset[slot][lane] + other[lane] - value[lane];
+        end
       end
+      cut_touched[slot] = cut_touched[slot] || cut_valid;
       add(slot, value);
     endfunction
 
@@ -242,6 +316,7 @@ package facc_model_pkg;
       sums_t base;
       sums_t candidate;
       int count;
+      int choice;
       bit found;
 
       slot = int'(data[9:0]);
@@ -255,22 +330,52 @@ package facc_model_pkg;
           base[lane] = base[lane] - unsure[slot][index][lane];
 
       found = 1'b0;
+      choice = 0;
       if (count > MAX_SUBSET) begin
         found = 1'b1;
         loose_atoms++;
       end else begin
-        for (int mask = 0; mask < (1 << count) && !found; mask++) begin
-          candidate = base;
-          for (int index = 0; index < count; index++)
-            if (mask[index])
+        for (int option = 0; option < (cut_touched[slot] ? 2 : 1) && !found; option++) begin
+          if (cut_touched[slot] && cut_choice >= 0 && option != cut_choice)
+            continue;
+          for (int mask = 0; mask < (1 << count) && !found; mask++) begin
+            candidate = base;
+            if (option == 1)
               for (int lane = 0; lane < 4; lane++)
-                candidate[lane] = candidate[lane] + unsure[slot][index][lane];
-          found = sums_match(slot, candidate, value);
+                candidate[lane] = candidate[lane] + cut_offset[slot][lane];
+            for (int index = 0; index < count; index++)
+              if (mask[index])
+                for (int lane = 0; lane < 4; lane++)
+                  candidate[lane] = candidate[lane] + unsure[slot][index][lane];
+            found = sums_match(slot, candidate, value);
+          end
+          if (found)
+            choice = option;
         end
       end
+
+      // the old or the new word of a cut copy, the same for every slot
+      if (found && cut_touched[slot]) begin
+        if (choice == 1)
+          for (int lane = 0; lane < 4; lane++)
+            total[slot][lane] = total[slot][lane] + cut_offset[slot][lane];
+        if (cut_offset[slot] != '0 && cut_choice < 0) begin
+          cut_choice = choice;
+          if (cut_valid && choice == 1) begin
+            force_scale = cut_force_scale;
+            energy_scale = cut_energy_scale;
+          end
+          cut_valid = 1'b0;
+        end
+      end
+      if (!found && cut_touched[slot])
+        message = $sformatf("slot %0d at neither the old scales nor the new ones (%0d, %0d) of a cut copy, ", slot,
+                            cut_force_scale, cut_energy_scale);
+      cut_touched[slot] = 1'b0;
+      cut_offset[slot] = '0;
       if (!found)
-        message = $sformatf("slot %0d expected fx %h fy %h fz %h energy %h (%0d unsure updates) seen fx %h fy %h fz %h energy %h",
-                            slot, base[0], base[1], base[2], base[3], count, value[0], value[1], value[2], value[3]);
+        message = {message, $sformatf("slot %0d expected fx %h fy %h fz %h energy %h (%0d unsure updates) seen fx %h fy %h fz %h energy %h",
+                            slot, base[0], base[1], base[2], base[3], count, value[0], value[1], value[2], value[3])};
 
       for (int lane = 0; lane < 4; lane++)
         drained[slot][lane] = drained[slot][lane] + value[lane];

@@ -167,6 +167,9 @@ module facc_tb;
   logic [4:0] ready_after_drive;
   realtime core_reset_fall;
   bit drain_loop_done;
+  realtime fabric_edge_time;
+  logic [265:0] drained_atom [1024];
+  logic [1:0] power_up_outputs [2];
 
   // results
   task automatic fail(input string message);
@@ -210,6 +213,7 @@ module facc_tb;
       #(FABRIC_PERIOD_NS / 2.0 - SAMPLE_NS);
       ->fabric_sample;
       #(SAMPLE_NS);
+      fabric_edge_time = $realtime;
       clk_fabric = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
       clk_fabric = 1'b0;
@@ -461,6 +465,7 @@ module facc_tb;
                        expected_slot));
       if (!model.drain_atom(atom, message))
         fail({"drained sums differ: ", message});
+      drained_atom[int'(atom[9:0])] = atom;
       atoms_taken++;
       drain_index++;
       if (drain_index == 128 * num_banks) begin
@@ -827,8 +832,10 @@ module facc_tb;
     logic [31:0] data;
     for (int attempt = 0; attempt < 400; attempt++) begin
       reg_read(ADDR_STATUS_F, data);
-      if (data[1:0] == 2'b00)
+      if (data[1:0] == 2'b00) begin
+        model.take_config();
         return;
+      end
     end
     fail($sformatf("STATUS_F stays %h", data));
   endtask
@@ -853,15 +860,22 @@ module facc_tb;
       close_grace_until = core_cycle + 8;
       software_port_en = 1'b0;
     end
+    model.take_config();
+  endtask
+
+  task automatic write_scale(input logic [11:0] address, input int scale);
+    if (address == ADDR_FORCE_SCALE)
+      model.write_force_scale(8'(scale));
+    else
+      model.write_energy_scale(8'(scale));
+    reg_write(address, 32'(scale) & 32'hff);
   endtask
 
   // Scales change only while the ports are closed and the block is quiet,
   // because the model applies the scale held at acceptance.
   task automatic configure(input int force_scale, input int energy_scale, input bit port_en);
-    model.force_scale = force_scale;
-    model.energy_scale = energy_scale;
-    reg_write(ADDR_FORCE_SCALE, 32'(force_scale) & 32'hff);
-    reg_write(ADDR_ENERGY_SCALE, 32'(energy_scale) & 32'hff);
+    write_scale(ADDR_FORCE_SCALE, force_scale);
+    write_scale(ADDR_ENERGY_SCALE, energy_scale);
     write_ctrl(port_en);
     wait_config();
     if (port_en)
@@ -1001,6 +1015,7 @@ module facc_tb;
 
   task automatic assert_fabric_reset();
     rst_fabric_n = 1'b0;
+    model.fabric_reset();
     close_grace_until = core_cycle + 4;
     software_port_en = 1'b0;
     fabric_closed = 1'b1;
@@ -1535,8 +1550,10 @@ module facc_tb;
     // read and write
     for (int index = 0; index < 8; index++) begin
       value = $urandom;
+      model.write_force_scale(value[7:0]);
       reg_write(ADDR_FORCE_SCALE, value);
       reg_expect(ADDR_FORCE_SCALE, 32'hff, value, "FORCE_SCALE");
+      model.write_energy_scale(~value[7:0]);
       reg_write(ADDR_ENERGY_SCALE, ~value);
       reg_expect(ADDR_ENERGY_SCALE, 32'hff, ~value, "ENERGY_SCALE");
       reg_write(ADDR_CTRL, value & 32'hffff_fffe);
@@ -1580,6 +1597,8 @@ module facc_tb;
     reg_expect(ADDR_STATUS, 32'h3, 32'h0, "no drain from a refused command");
 
     // back to back, mixing both domains
+    model.write_force_scale(8'h11);
+    model.write_energy_scale(8'h22);
     ahb_lock();
     ahb_requests.delete();
     ahb_requests.push_back('{1'b1, ADDR_FORCE_SCALE, 32'h0000_0011, 3'b010});
@@ -1615,8 +1634,9 @@ module facc_tb;
     wait_config();
 
     // a configuration write during a copy is followed by a copy of the newest word
-    model.force_scale = 6;
-    model.energy_scale = 8;
+    model.write_force_scale(8'd40);
+    model.write_energy_scale(8'd8);
+    model.write_force_scale(8'd6);
     ahb_lock();
     ahb_requests.delete();
     ahb_requests.push_back('{1'b1, ADDR_FORCE_SCALE, 32'd40, 3'b010});
@@ -1807,13 +1827,10 @@ module facc_tb;
       scale = int'($urandom_range(2, 30));
       fork
         begin
-          if (trial % 2 == 0) begin
-            model.force_scale = scale;
-            reg_write(ADDR_FORCE_SCALE, 32'(scale));
-          end else begin
-            model.energy_scale = scale;
-            reg_write(ADDR_ENERGY_SCALE, 32'(scale));
-          end
+          if (trial % 2 == 0)
+            write_scale(ADDR_FORCE_SCALE, scale);
+          else
+            write_scale(ADDR_ENERGY_SCALE, scale);
         end
         begin
           @(ahb_taken);
@@ -1918,10 +1935,8 @@ module facc_tb;
     wait_drains(target);
     core_cycles(100);
     reg_expect(ADDR_STATUS, 32'h3, 32'h0, "ports closed after the fabric reset");
-    model.force_scale = 4;
-    model.energy_scale = 9;
-    reg_write(ADDR_FORCE_SCALE, 32'd4);
-    reg_write(ADDR_ENERGY_SCALE, 32'd9);
+    write_scale(ADDR_FORCE_SCALE, 4);
+    write_scale(ADDR_ENERGY_SCALE, 9);
     wait_config();
     core_cycles(100);
     reg_expect(ADDR_STATUS, 32'h1, 32'h0, "ports closed after scale writes");
@@ -2061,6 +2076,260 @@ module facc_tb;
     end
     full_drain();
     check_balance("after the copy sweep");
+  endtask
+
+  // slave outputs in fabric reset
+  int reset_output_misses;
+  string reset_output_first;
+
+  initial begin
+    #(0.3);
+    power_up_outputs[0] = {ahb_hreadyout, ahb_hresp};
+    @(fabric_sample);
+    power_up_outputs[1] = {ahb_hreadyout, ahb_hresp};
+  end
+
+  task automatic check_reset_outputs(input logic [1:0] outputs, input string what);
+    if (outputs !== 2'b10) begin
+      if (reset_output_misses == 0)
+        reset_output_first = $sformatf("%s: hreadyout %b hresp %b", what, outputs[1], outputs[0]);
+      reset_output_misses++;
+    end
+  endtask
+
+  // A read of address, with rst_fabric_n falling after_ns past the fabric edge that
+  // starts the given cycle of its data phase. The outputs are looked at before the
+  // next edge, then through the reset, which lasts exactly 4 fabric cycles.
+  task automatic reset_in_data_phase(input logic [11:0] address, input int cycle, input real after_ns,
+                                     input logic [1:0] outputs_before, input string what);
+    logic [31:0] data;
+    int response;
+    int waits;
+    int misses;
+    realtime fall;
+    realtime next_edge;
+    real looks [3] = '{0.1, 0.3, 0.5};
+
+    misses = reset_output_misses;
+    fork
+      ahb_transfer(1'b0, address, 32'h0, 3'b010, data, response, waits);
+      begin
+        @(ahb_taken);
+        repeat (cycle) @(posedge clk_fabric);
+        #(fabric_edge_time + after_ns - $realtime);
+        if ({ahb_hreadyout, ahb_hresp} !== outputs_before)
+          fail($sformatf("%s: hreadyout %b hresp %b before the reset, expected %b", what, ahb_hreadyout, ahb_hresp,
+                         outputs_before));
+        assert_fabric_reset();
+        fall = $realtime;
+        next_edge = fabric_edge_time + FABRIC_PERIOD_NS;
+        for (int index = 0; index < 3; index++) begin
+          if (fall + looks[index] >= next_edge)
+            break;
+          #(fall + looks[index] - $realtime);
+          check_reset_outputs({ahb_hreadyout, ahb_hresp},
+                              $sformatf("%s, %0.1f ns after rst_fabric_n fell", what, looks[index]));
+        end
+        for (int index = 0; index < 4; index++) begin
+          @(fabric_sample);
+          check_reset_outputs({ahb_hreadyout, ahb_hresp},
+                              $sformatf("%s, before fabric edge %0d of the reset", what, index + 1));
+          @(posedge clk_fabric);
+        end
+        #(after_ns);
+        rst_fabric_n = 1'b1;
+      end
+    join
+    if (reset_output_misses != misses)
+      $display("INFO %s: %0d samples with hreadyout low or hresp high in reset", what, reset_output_misses - misses);
+
+    // the first access after the reset
+    wait_fabric_release();
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, {what, ", STATUS after the reset"});
+  endtask
+
+  task automatic run_reset_fabric_ahb();
+    real offsets [3] = '{0.1, 0.5, 1.7};
+
+    reset_output_misses = 0;
+    for (int index = 0; index < 2; index++)
+      check_reset_outputs(power_up_outputs[index], index == 0 ? "0.3 ns after power-up" : "before the first fabric edge");
+
+    // wait states of a core read, and both cycles of an ERROR response
+    for (int step = 0; step < 3; step++) begin
+      for (int cycle = 0; cycle < 4; cycle++)
+        reset_in_data_phase(ADDR_STATUS, cycle, offsets[step], 2'b00,
+                            $sformatf("STATUS wait state %0d, reset %0.1f ns after its edge", cycle, offsets[step]));
+      reset_in_data_phase(12'h006, 0, offsets[step], 2'b01,
+                          $sformatf("first ERROR cycle, reset %0.1f ns after its edge", offsets[step]));
+      reset_in_data_phase(12'h006, 1, offsets[step], 2'b11,
+                          $sformatf("second ERROR cycle, reset %0.1f ns after its edge", offsets[step]));
+    end
+    if (reset_output_misses != 0)
+      fail($sformatf("%0d samples of the slave outputs in fabric reset not at 1 and 0, first %s", reset_output_misses,
+                     reset_output_first));
+
+    configure(5, 7, 1'b1);
+    for (int index = 0; index < 16; index++)
+      pair_queue[index % 4].push_back(stimulus.random_pair(stimulus.random_slot(), stimulus.random_slot()));
+    wait_sources_empty(500);
+    close_ports();
+    check_counters("after the resets in data phases");
+    full_drain();
+    check_balance("after the resets in data phases");
+  endtask
+
+  // one pair of known values, slots in banks 1 and 2
+  localparam int KNOWN_SLOT_A = 140;
+  localparam int KNOWN_SLOT_B = 268;
+
+  function automatic sums_t known_sums(input int force_scale, input int energy_scale, input bit partner);
+    sums_t sums;
+    sums[0] = 64'd1 << force_scale;
+    sums[1] = -(64'd1 << (force_scale - 1));
+    sums[2] = 64'd1 << (force_scale - 2);
+    sums[3] = 64'd1 << energy_scale;
+    if (partner)
+      for (int lane = 0; lane < 3; lane++)
+        sums[lane] = -sums[lane];
+    return sums;
+  endfunction
+
+  function automatic bit known_drained(input int force_scale, input int energy_scale);
+    return drained_atom[KNOWN_SLOT_A] === make_atom(KNOWN_SLOT_A, known_sums(force_scale, energy_scale, 1'b0)) &&
+           drained_atom[KNOWN_SLOT_B] === make_atom(KNOWN_SLOT_B, known_sums(force_scale, energy_scale, 1'b1));
+  endfunction
+
+  function automatic string atom_text(input int slot);
+    sums_t sums;
+    sums = drained_atom[slot][265:10];
+    return $sformatf("slot %0d (%0d, %0d, %0d, %0d)", slot, $signed(sums[0]), $signed(sums[1]), $signed(sums[2]),
+                     $signed(sums[3]));
+  endfunction
+
+  // fx 1.0, fy -0.5, fz 0.25 and energy 2.0, drained with the ports closed
+  task automatic send_known_pair();
+    pair_queue[0].push_back(make_pair(KNOWN_SLOT_A, KNOWN_SLOT_B, 32'h3f80_0000, 32'hbf00_0000, 32'h3e80_0000,
+                                      32'h4000_0000));
+    wait_sources_empty(100);
+    close_ports();
+    full_drain();
+  endtask
+
+  // A fabric reset alone after scales of 21, then PORT_EN alone or after a write of
+  // one or both scales. Every scale not written since the reset must be kept.
+  task automatic run_reset_fabric_scales();
+    int force_scale;
+    int energy_scale;
+
+    drain_ready_mode = READY_HIGH;
+    for (int written = 0; written < 4; written++) begin
+      configure(21, 21, 1'b1);
+      for (int index = 0; index < 16; index++)
+        pair_queue[index % 4].push_back(stimulus.random_pair(stimulus.random_slot(), stimulus.random_slot()));
+      wait_sources_empty(500);
+      pulse_fabric_reset();
+      wait_fabric_release();
+      wait_status(STATUS_QUIET, 1'b1, 100, "quiet after the fabric reset");
+      full_drain();
+      reg_expect(ADDR_FORCE_SCALE, 32'hff, 32'h0, "FORCE_SCALE after the fabric reset");
+      reg_expect(ADDR_ENERGY_SCALE, 32'hff, 32'h0, "ENERGY_SCALE after the fabric reset");
+
+      force_scale = written[0] ? 27 : 21;
+      energy_scale = written[1] ? 25 : 21;
+      if (written[0])
+        write_scale(ADDR_FORCE_SCALE, force_scale);
+      if (written[1])
+        write_scale(ADDR_ENERGY_SCALE, energy_scale);
+      write_ctrl(1'b1);
+      wait_config();
+      wait_status(STATUS_PORTS_OPEN, 1'b1, 50, "ports open after PORT_EN");
+      send_known_pair();
+      $display("INFO scales written after the fabric reset %b: %s %s", written[1:0], atom_text(KNOWN_SLOT_A),
+               atom_text(KNOWN_SLOT_B));
+      if (!known_drained(force_scale, energy_scale))
+        fail($sformatf("scales written after the fabric reset %b: drained %s %s, expected scales %0d and %0d",
+                       written[1:0], atom_text(KNOWN_SLOT_A), atom_text(KNOWN_SLOT_B), force_scale, energy_scale));
+      reg_expect(ADDR_RANGE_FLAGS, 32'hffff_ffff, 32'h0, "no range flag from the known pair");
+    end
+    check_counters("after the fabric resets");
+    check_balance("after the fabric resets");
+  endtask
+
+  // A fabric reset in each fabric cycle of a scale copy, then PORT_EN alone. The
+  // known pair must be converted at the old scales or the new ones.
+  task automatic run_reset_fabric_copy();
+    logic [31:0] data;
+    logic [11:0] address;
+    int response;
+    int waits;
+    int copy_cycles;
+    int taken;
+    int resets;
+    real offsets [3] = '{0.4, 1.0, 1.6};
+
+    drain_ready_mode = READY_HIGH;
+
+    // fabric cycles from the address phase of a scale write until CONFIG_PENDING reads 0
+    configure(21, 21, 1'b0);
+    model.write_force_scale(8'd21);
+    ahb_lock();
+    ahb_requests.delete();
+    ahb_requests.push_back('{1'b1, ADDR_FORCE_SCALE, 32'd21, 3'b010});
+    for (int index = 0; index < 20; index++)
+      ahb_requests.push_back('{1'b0, ADDR_STATUS_F, 32'h0, 3'b010});
+    ahb_run();
+    ahb_locked = 1'b0;
+    copy_cycles = 0;
+    for (int index = 1; index <= 20 && copy_cycles == 0; index++)
+      if (ahb_results[index].data[1] === 1'b0)
+        copy_cycles = index + 1;
+    if (copy_cycles == 0)
+      fail("CONFIG_PENDING stays high 20 fabric cycles after a scale write");
+    wait_config();
+    $display("INFO a scale copy takes %0d fabric cycles from the address phase", copy_cycles);
+
+    taken = 0;
+    resets = 0;
+    for (int cycle = 0; cycle <= copy_cycles + 1; cycle++) begin
+      for (int step = 0; step < 3; step++) begin
+        address = (cycle + step) % 2 == 0 ? ADDR_FORCE_SCALE : ADDR_ENERGY_SCALE;
+        configure(21, 21, step == 1);
+        if (address == ADDR_FORCE_SCALE)
+          model.write_force_scale(8'd27);
+        else
+          model.write_energy_scale(8'd27);
+        fork
+          ahb_transfer(1'b1, address, 32'd27, 3'b010, data, response, waits);
+          begin
+            @(ahb_taken);
+            repeat (cycle) @(posedge clk_fabric);
+            #(fabric_edge_time + offsets[step] - $realtime);
+            assert_fabric_reset();
+            fabric_cycles(4);
+            #(offsets[step]);
+            rst_fabric_n = 1'b1;
+          end
+        join
+        wait_fabric_release();
+        write_ctrl(1'b1);
+        wait_config();
+        wait_status(STATUS_PORTS_OPEN, 1'b1, 50, "ports open after PORT_EN");
+        send_known_pair();
+        resets++;
+        if (address == ADDR_FORCE_SCALE ? known_drained(27, 21) : known_drained(21, 27))
+          taken++;
+        else if (!known_drained(21, 21))
+          fail($sformatf("reset %0.1f ns into cycle %0d of a copy of 0x%03h: drained %s %s, neither old nor new scales",
+                         offsets[step], cycle, address, atom_text(KNOWN_SLOT_A), atom_text(KNOWN_SLOT_B)));
+      end
+    end
+    $display("INFO the new scale reached the core in %0d of %0d cut copies", taken, resets);
+    if (taken == 0 || taken == resets)
+      fail($sformatf("the new scale reached the core in %0d of %0d cut copies, so the sweep missed the copy", taken,
+                     resets));
+    check_counters("after the cut copies");
+    check_balance("after the cut copies");
   endtask
 
   // built-in self-test
@@ -2219,8 +2488,8 @@ module facc_tb;
     full_drain();
 
     // from the pin alone
-    reg_write(ADDR_FORCE_SCALE, 32'd10);
-    reg_write(ADDR_ENERGY_SCALE, 32'd10);
+    write_scale(ADDR_FORCE_SCALE, 10);
+    write_scale(ADDR_ENERGY_SCALE, 10);
     wait_config();
     mark_bist();
     @(posedge clk_core);
@@ -2346,6 +2615,9 @@ module facc_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+      "reset_fabric_ahb": run_reset_fabric_ahb();
+      "reset_fabric_scales": run_reset_fabric_scales();
+      "reset_fabric_copy": run_reset_fabric_copy();
       "bist": run_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
