@@ -44,9 +44,6 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_fabric_ahb",
-      "+test=reset_fabric_scales",
-      "+test=reset_fabric_copy",
       "+test=bist",
       "+test=bist +sram_fault=gen_bank[2].u_bank.gen_lane[1]"
     ]

@@ -2613,7 +2613,12 @@ module facc_tb;
       "drain": run_drain();
       "ahb": run_ahb();
       "reset_core": run_reset_core();
-      "reset_fabric": run_reset_fabric();
+      "reset_fabric": begin
+        run_reset_fabric();
+        run_reset_fabric_ahb();
+        run_reset_fabric_scales();
+        run_reset_fabric_copy();
+      end
       "reset_both": run_reset_both();
       "reset_fabric_ahb": run_reset_fabric_ahb();
       "reset_fabric_scales": run_reset_fabric_scales();
