@@ -125,12 +125,14 @@ it by ``make signoff``.
      - ``test=bist`` (from the pin after reset, and from the slave)
      - bench ``test=bist``: passed
 
-ECO 2
------
+Revision 1.2
+------------
 
-The plan of revision 1.2 (spare cells, design plan section ECO 2) was reviewed in the
-same way before its stage was written. Each row names the run of ECO 2 that covers it;
-the run record is ``runs/eco2.rst``.
+The spare cells of revision 1.2, then added by ECO 2 on the 1.1 layout (design plan,
+sections Spare cells and Earlier releases), were reviewed in the same way before their
+stage was written. Each row names the run of ECO 2 that covers it, in the run record
+"ECO 2: spare cells in the 1.1 layout". The groups, their ties and their clock reach
+are those of the current spare-cell stage, whose keep-out is covered by row T6.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,53 @@ the run record is ``runs/eco2.rst``.
      - The keep-out is every endpoint within 10 ps in any mode, setup and hold, at SS and FF, from the 1.1 sign-off run and the stage's own timing, with the cells of their paths and leaf clocks. Every start wire is held except the 11 nets whose metal 2 must make way for a spare flop, and the stage fails if a check within 10 ps loses over 1 ps.
      - keep-out slack of ECO 2's stage in each mode at SS and FF; sign-off slack
      - stage: 109 guarded checks, worst change -0.11 ps; sign-off: the 75 keep-out checks changed by -0.09 ps at worst, SIGNOFF PASS
+
+Revision 1.3
+------------
+
+The rows below are the cases of the changes of revision 1.3 (design plan, sections
+Crossings, Clocking and Spare cells), each worked through on the RTL or the flow. A row
+of severity none is a case that holds as designed, with the reason. The sign-off run of
+1.3 is not yet recorded, so the last column names the test or check without an outcome.
+``reset_fabric_ahb``, ``reset_fabric_scales`` and ``reset_fabric_copy`` run inside
+``test=reset_fabric``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Both scales at 21 and sums held. A fabric reset alone returned ``FORCE_SCALE`` and ``ENERGY_SCALE`` to 0 in the fabric, and the core kept 21 (row S1). The next write of ``CTRL.PORT_EN`` alone sent the whole configuration word, the core loaded both scales from it, and the next pairs were added at 2^0 into sums at 2^21.
+     - serious
+     - The configuration word carries a load bit for each scale, set once software has written that scale since the last fabric reset. The core loads ``PORT_EN`` from every word and a scale only when its load bit is set.
+     - ``reset_fabric_scales`` (a fabric reset after scales of 21, then ``PORT_EN`` alone or after one or both scale writes, and a known pair drained at the scales last written)
+   * - T2
+     - A core read of ``STATUS`` holds ``ahb_hreadyout`` low in its wait states. With ``rst_fabric_n`` falling 0.1 ns after a ``clk_fabric`` edge, the synchronizer's output fell at once, but the registers behind the outputs have a synchronous reset, so ``ahb_hreadyout`` stayed low for 1.9 ns more, until the next edge. In the first ERROR cycle ``ahb_hresp`` stayed high over that edge, so the master saw a first ERROR cycle followed by OKAY. From power-up both outputs were unknown until the first ``clk_fabric`` edge.
+     - minor
+     - ``ahb_hreadyout`` is ORed with the inverted synchronized fabric reset and ``ahb_hresp`` ANDed with it in ``facc``, as the ready and valid outputs are with the core reset.
+     - ``reset_fabric_ahb`` (both outputs looked at before the next edge after the reset falls, in each wait state of a core read, in both ERROR cycles and from power-up)
+   * - T3
+     - A fabric reset in any fabric cycle of a scale copy might leave the core with the load bits of one word and the scales of another.
+     - none
+     - None needed. The held word is loaded whole when a copy is sent, only while no copy is in flight, and has no reset. The core takes it whole, and only while it does not see the fabric in reset, so it keeps the old scales or takes the new ones.
+     - ``reset_fabric_copy`` (a reset at three points of each fabric cycle of a copy, then ``PORT_EN`` alone; both outcomes must occur and no other)
+   * - T4
+     - The core converts at 21. A fabric reset alone, no scale write, then a core reset: the core's scales return to 0, the copy after the core reset carries no scale, and a write of ``PORT_EN`` opens the ports at scales of 0.
+     - none
+     - None needed. 0 is what ``FORCE_SCALE`` and ``ENERGY_SCALE`` hold and read after the fabric reset, and the specification gives a core reset alone the values that the fabric registers hold, so the core converts at the scales that software reads.
+     - No bench run. ``test=reset_both`` reaches the same register state, but writes both scales before it opens the ports.
+   * - T5
+     - At the release of the fabric reset, ``ahb_hreadyout`` or ``ahb_hresp`` might glitch as the synchronizer's output and the registers behind the outputs change at one ``clk_fabric`` edge.
+     - none
+     - None needed. The synchronizer's output rises at a ``clk_fabric`` edge, and the registers, reset at every edge before it, hold 1 and 0 and keep them over that edge, so the other input of the OR and the AND does not change.
+     - ``reset_fabric_ahb`` checks the values through the reset and the first access after it. No run looks for a glitch at the release edge.
+   * - T6
+     - Spares placed before routing hold their sites through routing and the routed repair. Placed by the spare rule alone, a group may stand on the free sites beside a cell of a path within 10 ps of its limit after the clock tree (288 endpoints in this layout), where the routed repair would size or buffer that path.
+     - minor
+     - The keep-out: the cells on the worst setup and hold paths to every endpoint within 10 ps in the stage's own timing at SS and FF (1,151 cells of 288 endpoints) are kept 1.5 um clear of every spare, and a square with no free place outside them gets no group (6 of 138). The routed repair then ends at +1.85 ps of setup and +10.21 ps of hold slack in the flow's timing.
+     - sign-off slack of the 1.3 layout, setup and hold in every mode at SS and FF

@@ -11,7 +11,14 @@ Views
 
 ``make views`` builds every view into ``build/facc/views/``, running the flow
 first where its results are missing or out of date, so a clean checkout needs
-nothing else. Logs and intermediate files go to ``build/facc/views_work/``.
+nothing else. Logs and intermediate files go to ``build/facc/views_work/``. Every
+view, the timing models included, comes from the current layout, which the whole
+flow builds from the RTL of revision 1.3 with the outline, floorplan, pins,
+constraints and scripts of 1.0 and a stage for spare cells between the clock tree
+and routing (design plan, section Spare cells). The figures below that were measured
+on a layout (the models against the layout, the clock arrivals, power and static IR
+drop) were taken on the 1.0 layout, final DEF sha256 83d57544, and have not yet been
+taken on the current one.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +50,9 @@ nothing else. Logs and intermediate files go to ``build/facc/views_work/``.
    * - scan chains
      - ``facc_scan_chains.txt``
      - the chain stitching at placement
+   * - spare inventory
+     - ``facc_spares.txt``
+     - the final stage (see Spare cells)
    * - power and activity
      - ``power/``
      - the power check on the final netlist, DEF and SPEF (see Power)
@@ -60,73 +70,51 @@ The port budgets in them therefore refer to the register nearest the mean clock
 arrival of this layout at the slow corner (``-reference_pin``), as sign-off
 resolves them for setup.
 
-Revision 1.1
-~~~~~~~~~~~~
+Changes at the ports in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1.1 (ECO 1) is the 1.0 layout with a functional ECO that adds
-``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY`` and raises the version in ``ID`` to 2.
-``make eco1-views`` builds its views into ``build/facc_eco1/views/`` with the same
-names and from the same steps as those of 1.0, from the ECO's final database
-(``build/facc_eco1/final/``). The ports, the pin shapes, the pin order, the outline,
-the place of every 1.0 cell and the clock tree are those of 1.0, as the sign-off
-command's frozen check confirms, so the abstract, the pin order and the scan chains
-can replace those of 1.0 unchanged. The ECO adds 77 cells and removes 9 (see the run
-record ECO 1 on the 1.0 layout).
+Revision 1.3 changes what a configuration copy carries after a fabric reset, and
+makes ``ahb_hreadyout`` and ``ahb_hresp`` take their reset values from the assertion
+of ``rst_fabric_n`` (interface specification, sections Configuration and AHB-Lite
+slave). The ports, pins and pin order are those of 1.0. The two AHB outputs
+follow ``rst_fabric_n`` through the fabric reset synchronizer, as the ready and valid
+outputs follow ``rst_core_n``. Software that restores the block after a fabric reset
+alone writes ``CTRL.PORT_EN``, and a scale only if it means to change it.
 
-The timing models change only where the new gates load existing nets or rerouted
-wires pass. The arcs of ``ahb_hrdata`` start at the same registers and output buffers
-as in 1.0, and move by up to 4.3 ps at SS. The AHB input constraints move by up to
-9.2 ps at SS (``ahb_haddr[6]``) and some ``drain_data`` outputs by up to 3.2 ps; all
-other arcs move by less than 1 ps. A top that was timed with the 1.0 models should be
-timed again with those of 1.1. Power at TT is unchanged to two decimals (9.32, 36.01
-and 114.73 mW of standard-cell power idle, at quarter load and sustained), since the
-new gates switch only on register reads, and so is the static IR drop (1.42% on VDD,
-1.37% on VSS). The figures come from the recorded run of commit 485cb00.
+Spare cells
+~~~~~~~~~~~
 
-Revision 1.2
-~~~~~~~~~~~~
+The layout holds 132 groups of 13 spare cells in free sites of the standard-cell
+area, for later fixes in metal alone (design plan, section Spare cells).
+``facc_spares.txt`` lists every spare. Each line gives a spare's name, cell, place
+(lower left, um), orientation, region, group and kind, and for each clock the
+nearest wire or pin of an ungated or root-level net (net, level, gate and distance
+in um, or dashes and -1 when there is none) and the nearest of any level.
 
-Revision 1.2 (ECO 2) is the 1.1 layout with 134 groups of spare cells in free sites of
-the standard-cell area, for later fixes in metal alone (design plan, section ECO 2). Its
-logic, ports, pins, clock tree and the place of every 1.1 cell are those of 1.1.
-``make eco2-views`` builds its views into ``build/facc_eco2/views/`` as for 1.1, and
-adds the spare inventory ``facc_spares.txt``, which the ECO's last stage writes. Each
-line gives a spare's name, cell, place (lower left, um), orientation, region, group and
-kind, and for each clock the nearest wire or pin of an ungated or root-level net (net,
-level, gate and distance in um) and the nearest of any level.
-
-A metal-only fix on 1.2 proceeds as follows:
+A metal-only fix proceeds as follows:
 
 1. Pick the spares from the inventory by name (``spare_<region>_g<NNN>_<kind>``), in
    the groups nearest the logic to be changed. A register needs the group's ``dff``,
    clocked from the inventory's ``core_net`` (or ``fabric_net``), directly or through
    the group's ``icg`` with its enable from logic. Every spare flop and clock gate lies
-   within 10 um of an ungated or root-level net of one clock, and the six in the
-   north-east of the north band within 10 um of one of ``clk_fabric``.
+   within 10 um of an ungated or root-level net of ``clk_core``, except the two of
+   ``spare_north_g132``, which lie within 10 um of one of ``clk_fabric``. Six more in
+   the north band are within reach of both clocks.
 2. Clear ``dont_touch`` on the spares used and on their group's tie net, disconnect
    the pins from the tie net (``spare_<region>_g<NNN>_low``) and connect them to the
    fix's nets. Constants come from the group's ``tielo`` and ``tiehi``. Set
    ``dont_touch`` again afterwards.
-3. Route only the changed nets with every other wire held, as the ECO 2 stage does
-   (``flow/eco2_route.tcl`` with ``ECO_METAL_ONLY`` set, which refuses to move a cell),
-   and keep ``base_layers`` in the frozen table of the fix's sign-off configuration.
-   A new clock branch changes the tree's balance: time the fix in every mode at SS and
-   FF before it is released.
+3. Route only the changed nets with every other wire held as special wiring, so
+   that the router can move nothing else, and keep ``base_layers`` in the frozen
+   table of the fix's sign-off configuration. ``flow/eco2_route.tcl`` holds the wires
+   in this way (with ``ECO_METAL_ONLY`` set it refuses to move a cell), but it stands
+   outside the current build. A new clock branch changes the tree's balance, so time
+   the fix in every mode at SS and FF before it is released.
 
-The trial of such a fix on a scratch copy of 1.2 (``make eco2-trial``) is recorded in
-the run record of ECO 2.
-
-Spare inputs are tied low and their outputs are open, so in functional use the spares
-draw leakage alone: 0.01 mW more at the sustained workload at TT (114.74 mW of
-standard-cell power), with idle and quarter load unchanged to two decimals and the static
-IR drop unchanged (1.42% on VDD, 1.37% on VSS). The spare flops are on no scan chain and
-behind no clock, so the scan chains and the tests are those of 1.1. The block's internal
-hold at FF is +5.7 ps (+5.8 ps in 1.1), and the setup WNS +2.2 ps at SS. The timing
-models of 1.2, written as those of 1.1, have the same 4,384 tables, and none moved by
-more than 0.79 ps at SS (0.48 ps at TT, 0.35 ps at FF; ``drain_data[51]`` clock to
-output), so a top timed with the 1.1 models sees every arc of 1.2 within 1 ps. The figures come
-from the recorded run of commit becbaa2 and from the views of both revisions built at
-commit 392a3db.
+Spare inputs are tied low and their outputs are open, so in functional use the
+spares draw leakage alone. The spare flops are on no scan chain and behind no
+clock, so the scan chains and the tests leave them out. The project's scan and
+power checks exempt exactly the spares of the inventory.
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,12 +132,12 @@ SS and 140 to 215 ps at FF, at a clock slew of 30 ps), because the block's clock
 reaches its registers long after the clock pin. The top must balance its
 registers on these ports to the arrivals under Clocks.
 
-The models hold no path inside the block. Its own hold at FF is +4.6 ps in 1.0 and
-+5.8 ps in 1.1, over the 8 ps hold uncertainty of its constraints. A top that times
-the block flat, with its own clock tree and parasitics around it, may read those
-paths a few picoseconds worse than the block's own run does; it should keep the 8 ps
-hold uncertainty at the block's registers and report the block's internal hold at FF
-in that run.
+The models hold no path inside the block. Its own worst hold slack in the flow's
+timing after the routed repair is +10.21 ps, over the 8 ps hold uncertainty of its
+constraints. A top that times the block flat, with its own clock tree and parasitics
+around it, may read those paths a few picoseconds worse than the block's own run
+does; it should keep the 8 ps hold uncertainty at the block's registers and report
+the block's internal hold at FF in that run.
 
 Placement
 ---------

@@ -424,7 +424,7 @@ Revisions
      - first release
    * - 1.1
      - 2
-     - ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY``; the version in ``ID``. Made as a functional ECO on the 1.0 layout, with no change to the ports, their timing or the pin order.
+     - ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY``; the version in ``ID``. No change to the ports, their timing or the pin order.
    * - 1.3
      - 2
      - what a configuration copy carries after a fabric reset (section Configuration), and the values of ``ahb_hreadyout`` and ``ahb_hresp`` from the assertion of ``rst_fabric_n`` (section AHB-Lite slave).

@@ -77,8 +77,8 @@ Structure
      - ICGx1 clock gate, two-flop synchronizer, reset synchronizer
 
 The top module ``facc`` holds the reset synchronizers and connects the units. It
-has no logic of its own beyond the reset forcing of the handshake outputs and the
-tie-off of ``test_scan_out`` until the chains are stitched.
+has no logic of its own beyond the reset forcing of the handshake and AHB outputs and
+the tie-off of ``test_scan_out`` until the chains are stitched.
 
 Pipeline
 --------
@@ -220,7 +220,11 @@ the mean (run record "Port skew: the clock tree at the port registers").
 All registers but those of the reset synchronizers have a synchronous reset or
 none, because the scan flip-flops have no asynchronous reset. The handshake
 outputs ``pairN_ready``, ``import_ready`` and ``drain_valid`` are ANDed with the
-synchronized reset, so they fall as soon as a reset is asserted.
+synchronized core reset, so they fall as soon as a reset is asserted. In the same way
+``ahb_hreadyout`` is ORed with the inverted synchronized fabric reset and ``ahb_hresp``
+ANDed with it, so the AHB outputs are 1 and 0 from the assertion of ``rst_fabric_n``.
+The synchronizer's output rises at a ``clk_fabric`` edge, when the registers behind
+these outputs already hold the same values, so the outputs do not change at the release.
 
 Crossings
 ---------
@@ -237,7 +241,7 @@ Crossings
    * - access acknowledge, with held read data
      - core, fabric
      - acknowledge synchronizer, held data captured under the synchronized acknowledge
-   * - configuration word, held
+   * - configuration word (19 bits), held
      - fabric, core
      - a request and acknowledge pair of its own, so a copy never delays an AHB access
    * - ``CORE_BUSY``
@@ -259,6 +263,13 @@ fabric side loads them only while its synchronized acknowledge is low. The core
 side takes a request only after it has seen the request low since its own reset.
 When the fabric side sees ``CORE_BUSY`` rise while a request waits, it lowers the
 request and ends the AHB transfer with ERROR.
+
+The configuration word holds, from bit 18 down, ``PORT_EN``, a load bit and
+``FORCE_SCALE``, and a load bit and ``ENERGY_SCALE``. The fabric side sets a scale's load
+bit once software has written that scale since the last fabric reset. The core loads
+``PORT_EN`` from every word it takes, and a scale only when its load bit is set, so a
+fabric reset alone followed by a write of ``CTRL.PORT_EN`` leaves the core's scales as
+they were. The core takes no word while it sees the fabric in reset.
 
 Unit interfaces
 ---------------
@@ -476,17 +487,18 @@ After ``rst_n`` is released the clear runs by itself.
 
 ``facc_core_regs #(NUM_BANKS)``: the core side of the access handshake
 (``acc_valid``, ``acc_write``, ``acc_addr[11:2]``, ``acc_wdata``, ``acc_rdata``,
-``acc_done``), the configuration word, ``fabric_in_reset``, the counter and flag
-inputs of every unit, ``bist_pin_start``, and the outputs ``ports_open``,
-``force_scale``, ``energy_scale``, ``drain_start``, ``bist_start`` and
-``core_busy``.
+``acc_done``), the configuration word (``config_take``, ``config_word``, 19 bits),
+``fabric_in_reset``, the counter and flag inputs of every unit, ``bist_pin_start``,
+and the outputs ``ports_open``, ``force_scale``, ``energy_scale``, ``drain_start``,
+``bist_start`` and ``core_busy``.
 
 ``facc_csr_sync``: both sides of the handshake, with ``clk_fabric``,
 ``rst_fabric_n``, ``clk_core`` and ``rst_core_n`` (synchronized resets), and the
 ``CORE_BUSY`` and fabric-reset synchronizers.
 
-``facc_ahb #(NUM_BANKS)``: the AHB-Lite port, the fabric registers and the fabric
-side of the handshake, on ``clk_fabric``.
+``facc_ahb #(NUM_BANKS)``: the AHB-Lite port, the fabric registers with a written bit
+for each scale, and the fabric side of the handshake, on ``clk_fabric``. Its
+``hreadyout`` and ``hresp`` reach the pins through the reset forcing in ``facc``.
 
 Size
 ----
@@ -946,8 +958,9 @@ The RTL and the outline were frozen together. The frozen figures are:
    * - core
      - 273.78 x 136.08 um (37,256 um2), five bank columns of 54.756 um
    * - synthesized cells
-     - 89,145 at freeze (commit 92e6078) before scan, clock tree and repair, 109,024 in its final
-       layout. After the change below, 89,381 and 110,540 (fill and taps left out)
+     - 89,145 at freeze (commit 92e6078). The current RTL gives 89,696 cells and 30,945
+       registers before scan, clock tree and repair, and its final layout holds 114,043 cells,
+       spares included (fill and taps left out)
 
 Later changes to the RTL need a reason from a report, a review or a failing test.
 
@@ -962,8 +975,22 @@ Later changes to the RTL need a reason from a report, a review or a failing test
        paths from the reset pins. Synthesis had folded the multiplexer into an OR-AND gate with a
        consensus term, through which the raw reset reached every register behind the
        synchronizer even with ``test_mode`` held at 0
+   * - ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY``, and version 2 in ``ID``
+     - revision 1.1 of the interface specification, so that one read of ``STATUS`` shows
+       every range and drop fault
+   * - a configuration copy carries a load bit for each scale, and the core loads only the
+       scales whose bit is set (``facc_ahb``, ``facc_csr_sync``, ``facc_core_regs``)
+     - a fabric reset alone followed by a write of ``CTRL.PORT_EN`` alone put the fabric's
+       reset-value scales (0) into the core, which then converted pairs at 2^0 into sums held
+       at the earlier scales (design review, row T1)
+   * - ``ahb_hreadyout`` and ``ahb_hresp`` forced to 1 and 0 by the synchronized fabric reset
+       in ``facc``
+     - the registers behind them have a synchronous reset, so the AHB outputs kept their state
+       until the next ``clk_fabric`` edge after ``rst_fabric_n`` fell, against the interface
+       specification (design review, row T2)
 
-The outline is unchanged by it.
+The two changes of revision 1.3 add four registers: the two written bits in the fabric
+domain and the two load bits of the held word. The outline is unchanged by every change.
 
 Mutants left alive
 ------------------
@@ -996,66 +1023,12 @@ each. The mutants that the testbench once left alive are these.
        queued, and the update then falls in the next drain
      - caught by ``test=drain`` since each pair port is made the last source at each bank
 
-ECO 1
------
+Spare cells
+-----------
 
-Revision 1.1 adds ``STATUS.RANGE_ANY`` and ``STATUS.DROP_ANY`` and raises the
-version in ``ID`` to 2 (see the interface specification, section Revisions). It is
-made as a functional ECO on the released 1.0 layout. The committed RTL, model,
-testbench, constraints and flow scripts stay at 1.0, so ``make`` still rebuilds the
-1.0 database, and ECO 1 is a further stage on that database.
-
-The change is held as three patches in ``eco/eco1``: the RTL (the two OR reductions
-in the core register file's read multiplexer and the version constant), the reference
-model and the testbench. ``make eco1-src`` applies them to a copy under the ECO's
-build folder and writes a design description that names the copy. The ECO then runs
-these steps, each a make target:
-
-1. Synthesis of the patched RTL, with the release's script and settings.
-2. The functional patch (``tools/eco_diff.sh``, ``scripts/eco_patch.py``). The
-   equivalence tool compares the released and the patched synthesized netlists
-   with registers paired by name. The registers whose data differ get the patched
-   netlist's fan-in cones of their data pins, cut at registers, macros, ports and the
-   cells that the RTL instantiates by name (the reset synchronizers' bypass), which
-   keep their names in both netlists. The released netlist with those cones in
-   place is then proved equal to the patched netlist. The tool may stop listing
-   differences once it has found some, so the comparison repeats until that proof
-   passes.
-3. The ECO stage (``flow/eco1.tcl``) on the 1.0 final database. It copies the cones
-   in as new cells, joins each leaf to the layout's net of that register, macro or
-   port, and moves the data pins of the changed registers to the new cones. Gates of
-   the released cones that are left without a load are removed. Each new cell is
-   placed at the mean of the drivers of its leaves and of the registers that it
-   feeds, relaxed towards its new neighbours, and legalized with every start cell
-   locked. A leaf that the layout buffers is taken from the buffered copy nearest to
-   the new cell. The repair runs with every start cell and net held, so that it can
-   only size or buffer the patch's own nets. Only the nets on the new cells' pins and
-   the nets that lost a load are routed again, and the free sites are filled.
-4. The layout stream, the hand-off views and the sign-off run with the ECO's own
-   configuration, whose frozen table holds the ports, pins, pin order, outline,
-   placement and clock tree of the 1.0 database.
-
-Four registers changed: ``response_rdata[8]`` and ``[9]`` of the access handshake,
-which take the core register file's read data, and ``hrdata[8]`` and ``[9]`` of the
-AHB slave, which return the version. No register, clock gate or port is added, so the
-scan chains, the clock tree and the timing views' ports are those of 1.0.
-
-The 1.0 layout has no spare cells, so the new gates need new diffusion, poly and lower
-metal, and ECO 1 changes every layer. A later base that is to take metal-only ECOs
-needs spare cells spread through the core after global placement (a few inverters,
-NAND2, NOR2, AOI and OAI gates and a scan flop every 30 um or so, about 1% of the
-cell area), with inputs tied and held from the repairs, and some routing capacity
-left around them. The frozen table of such an ECO would then also keep
-``base_layers``.
-
-ECO 2
------
-
-Revision 1.2 puts spare cells into the final layout of 1.1, so that later fixes can be
-made in metal alone. It adds no logic: the RTL, the reference model and the synthesis
-are those of 1.1, and only the testbench has a patch of its own (``eco/eco2``), applied
-after the three of ECO 1. The 1.0 and 1.1 sources, patches and scripts stay as they
-are, so ``make`` still rebuilds both releases bit for bit before the ECO 2 stage runs.
+The layout holds groups of spare cells in free sites of the standard-cell area, so that
+later fixes can be made in metal alone. They are placed by a stage of their own between
+the clock tree and routing, so routing and the routed repair take them into account.
 
 Spare rule
 ~~~~~~~~~~
@@ -1063,10 +1036,21 @@ Spare rule
 One spare group stands on every square of a 15 um grid over the core whose rows cover
 at least half of it. A fix placed anywhere in the standard-cell area then has a group
 within about 15 um (Manhattan). Such a wire costs a few picoseconds at SS (about 39 ohm
-and 0.22 fF a micron on M2 and M3), which the paths that can take a fix have to spare,
-since every path within 10 ps of its limit is in the keep-out below. A 30 um grid would
-give a fourth of the groups and reaches of 30 um. The rule gives 138 squares, of which 4
-lie wholly within the keep-out, so the layout holds 134 groups.
+and 0.22 fF a micron on M2 and M3). A 30 um grid would give a fourth of the groups and
+reaches of 30 um.
+
+Within its square the group is placed where there are free sites, outside the keep-out
+below, and within 8 um of the pins of an ungated or root-level net of ``clk_core``. In
+the north-band squares whose centre lies within 15 um of the fabric clock's tree it must
+also be within 8 um of an ungated net of ``clk_fabric``. Before routing a clock net is
+known by its pins, which lie no nearer than its wires will. Among the places that
+qualify, the one nearest the square's centre with the most free area around it is taken.
+A square with no free place in reach of every clock it needs takes its best free place.
+
+In this layout 138 squares qualify and 6 of them have no free place outside the
+keep-out, so the layout holds 132 groups. One north-band square at the east end has no
+place within reach of both clocks, and its group lies within reach of ``clk_fabric``
+alone (see Clock reach).
 
 Each group has 13 cells on 1.458 um2:
 
@@ -1091,7 +1075,7 @@ Each group has 13 cells on 1.458 um2:
      - hold delay (in series up to three stages) and load splitting
    * - ``dff``
      - ``SDFHx1_ASAP7_75t_R``
-     - a register of the design's kind (27,006 of its 30,941 flops are this cell)
+     - a register of the design's kind (27,482 of its 30,945 registers are this cell)
    * - ``icg``
      - ``ICGx1_ASAP7_75t_SL``
      - a clock gate of the tree's own cell, so that a new gated branch has the delay of
@@ -1102,71 +1086,76 @@ Each group has 13 cells on 1.458 um2:
 
 The Vt is that of most of the design's logic and flops (RVT), which also leaks least of
 the three, except for the clock gate. The Vt is drawn in the base layers, so a later
-metal-only fix cannot change it. The 134 groups add 1,742 cells and 195.4 um2, 0.95% of
-the cell area of 1.1 (20,622.7 um2) and under 2% of its free sites.
+metal-only fix cannot change it. The 132 groups hold 1,716 cells on 192.5 um2, 0.92% of
+the standard-cell area of the layout (20,828.2 um2 without fill and taps).
 
 Every spare input is tied to the group's ``TIELO`` output, the flop's and the clock
-gate's clock pins included, so the spares are outside the clock tree and the scan
-chains. Their outputs and the ``TIEHI`` output are left open. Every spare and every tie
-net is ``dont_touch`` in the final database, so no later repair sizes, buffers or
-removes them. Cells are named ``spare_<region>_g<NNN>_<kind>``, with the region
-``north`` (the north band), ``upper`` (the bank front ends) or ``channel`` (the rows
-between and beside the macros), the group number in grid order, and the kind above; the
-tie net of a group is ``spare_<region>_g<NNN>_low``.
+gate's clock pins included, so the spare flops are on no scan chain and no clock. Their
+outputs and the ``TIEHI`` output are left open. Every spare and every tie net is
+``dont_touch``, so routing and the routed repair never size, buffer, move or remove
+them. The project's scan and power checks exempt exactly the spares of the inventory.
+Cells are named ``spare_<region>_g<NNN>_<kind>``, with the region ``north`` (the north
+band), ``upper`` (the bank front ends) or ``channel`` (the rows between and beside the
+macros), the group number in grid order, and the kind above. The tie net of a group is
+``spare_<region>_g<NNN>_low``.
 
 Clock reach
 ~~~~~~~~~~~
 
 A spare flop can only be used if a clock is within reach of its clock pin by metal.
-Most leaf nets are behind clock gates, so the group's place within its square is chosen
-within 8 um of a wire or pin of an ungated or root-level net of ``clk_core`` (a net
-behind a bank's or the drain's root gate and ahead of its leaf gates), and, in the
-north-band squares over the fabric clock's tree, of an ungated net of ``clk_fabric``
-too. A metal-only fix can join such a net anywhere along its wires, but not a trunk (a
-net that drives only further clock buffers): a branch from a trunk's long wires misses
-the clock slew limit, as the trial of a metal-only fix showed (run record of ECO 2). The
-stage therefore fails if a spare flop or clock gate lies more than 10 um from an
-ungated or root-level net of either clock that drives registers or clock gates.
+Most leaf nets are behind clock gates, so the groups are placed near ungated or
+root-level nets (a root-level net is behind a bank's or the drain's root gate and ahead
+of its leaf gates). A metal-only fix can join such a net anywhere along its wires, but
+not a trunk (a net that drives only further clock buffers), because a branch from a
+trunk's long wires misses the clock slew limit (run record "ECO 2: spare cells in the
+1.1 layout", section Spare flops and clock reach: the trial).
+
+The final stage (``flow/final.tcl`` with ``flow/spare_inventory.tcl``) writes the spare
+inventory (``spares.txt``, handed off as ``facc_spares.txt`` among the views) and fails
+if a spare flop or clock gate lies more than 10 um from every wire and pin of the
+ungated or root-level nets that drive registers or clock gates, of ``clk_core``, or in
+the north band of either clock. In this layout all 264 spare flops and clock gates are
+within that reach. Six of them are near both clocks, and two, in the north band, near
+``clk_fabric`` only.
 
 Keep-out
 ~~~~~~~~
 
-No start cell moves or changes, and the stage holds every wire of the start layout that
-the spares do not need. The keep-out is every endpoint within 10 ps of its limit in any
-mode, setup and hold, at SS and FF, in the release-bar sign-off run of 1.1
-(``eco/eco2/keepout.txt``, written by ``scripts/eco_keepout.py``), together with every
-endpoint within 10 ps in the stage's own timing of the start layout. The cells on the
-worst setup and hold paths to those endpoints, and the cells that drive the leaf clocks
-of their registers, are kept 1.5 um clear of every spare. Their nets, the clock trees and
-every other net keep their wires, as described below. The stage times the keep-out's
-endpoints in each mode at SS and FF on the start and the final layout, and fails if a
-check that was within 10 ps loses more than 1 ps.
+The spares hold their sites through routing and the routed repair, which must still be
+able to size and buffer the paths that are close to their limits. The keep-out is the
+cells on the worst setup and hold paths to every endpoint within 10 ps of its limit in
+the stage's own timing after the clock tree (placement parasitics, SS and FF). Every
+spare is kept 1.5 um clear of them. In this layout the keep-out holds 1,151 cells on the
+paths to 288 endpoints. With the spares in place the routed repair ends at +1.85 ps of
+setup slack and +10.21 ps of hold slack in the flow's own timing.
 
 Stage
 ~~~~~
 
-The stage (``make eco2-final``) runs in four sessions on the 1.1 final database, whose
-DEF it checks against the release's sha256 first.
+The stage (``flow/spares.tcl``, with the rule in ``flow/spare_rule.tcl`` and the group
+placement in ``flow/spare_groups.tcl``) runs on the clock-tree database, and routing
+starts from its result.
 
-1. Placement (``flow/eco2_place.tcl``). The groups are created at their places with the
-   fill removed, and legalized with every start cell locked and the keep-out blocked.
-   Each spare is then moved on, where needed, to the nearest free sites within 10 um at
-   which every pin it connects has a free spot for a via on a metal 2 track and its own
-   metal 2 (the flop and the clock gate draw there) meets no wire. Where no such place
-   exists, the place with the fewest start nets in the way is taken, never a clock net
-   or one of the keep-out, and those nets are allowed to make way.
-2. Routing (``flow/eco2_route.tcl``), in a scratch session from the placed DEF. Every
-   start net except those that make way is turned into special wiring with its exact
-   shapes, so that the router cannot move it, and the tie nets are routed. A spare
-   whose pin the router still cannot reach, or that is left with a marker against a
-   held wire, is moved on in the same way, and the route starts again.
-3. Joining (``scripts/def_splice.py``, ``flow/eco2_join.tcl``). The routed nets of the
-   scratch session are put into the placed DEF, whose other nets keep the start layout's
-   wiring as it was.
-4. Fill, views and the spare inventory (``flow/eco2_final.tcl``), then the keep-out's
-   slack in each mode (``flow/eco2_slack.tcl``, ``scripts/eco_slack_compare.py``).
+1. The design is timed at SS and FF with placement parasitics, and the keep-out is
+   collected.
+2. The free row area, the rows and the keep-out are mapped in 1 um bins, and the pins of
+   each clock's nets are sorted by level.
+3. A place is chosen in each square by the spare rule, and the group is created there
+   with its tie net.
+4. The spares are legalized alone, with every other cell locked and the keep-out,
+   widened by 1.5 um, standing as placement blockages. The stage fails if any other cell
+   has moved or changed.
+5. Every spare and tie net is set ``dont_touch``.
 
-The frozen table of the ECO's sign-off configuration keeps the ports, logic, clock tree,
-placement, pins, pin order and outline of 1.1. Its goals were written before the run:
-1,742 cells added, none removed, resized or moved, and at most 145 nets routed again
-(the 134 tie nets and the 11 start nets that make way).
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 were made as ECOs on the 1.0 layout. Release 1.1 added
+``STATUS.RANGE_ANY``, ``STATUS.DROP_ANY`` and version 2 in ``ID`` as a functional ECO,
+and 1.2 put spare cells into the 1.1 layout. Their patches (``eco/eco1``, ``eco/eco2``),
+stage scripts (``flow/eco1.tcl``, ``flow/eco2_*.tcl``, ``flow/spare_place.tcl``),
+``scripts/eco_*.py``, ``scripts/def_splice.py`` and sign-off configurations
+(``signoff/facc_eco1.toml``, ``signoff/facc_eco2.toml``, ``signoff/facc_eco2_trial.toml``)
+stay in the tree, outside the build and the landing checks. They run at commit 858a10b,
+whose ``make`` rebuilds 1.0 and both ECOs. Their runs are recorded in the run records
+"ECO 1 on the 1.0 layout" and "ECO 2: spare cells in the 1.1 layout".
