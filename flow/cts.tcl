@@ -179,35 +179,6 @@ for {set round 0} {$round < 2} {incr round} {
     }
     estimate_parasitics -placement
 }
-
-# a macro whose source net's driver lies beyond the reach gets a repeater beside that
-# driver, so that the long wire hangs on the macro's own branch and not on the tree net
-# (a wire of 164 um on a trunk put 306 registers 73 ps after the mean once routed)
-set macro_source_reach [expr {60 * [$block getDbUnitsPerMicron]}]
-dict for {inst entry} $macro_clock {
-    lassign $entry buffer candidates wanted pin_x pin_y
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    foreach load [$source getITerms] {
-        if {![$load isOutputSignal]} continue
-        lassign [[$load getInst] getLocation] driver_x driver_y
-        if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_source_reach} continue
-        set repeater [odb::dbInst_create $block $macro_buffer_master "[$inst getName]_clock_repeater"]
-        set branch [odb::dbNet_create $block "[$inst getName]_clock_branch"]
-        $branch setSigType CLOCK
-        $input disconnect
-        [$repeater findITerm A] connect $source
-        [$repeater findITerm Y] connect $branch
-        $input connect $branch
-        $repeater setLocation $driver_x $driver_y
-        $repeater setPlacementStatus PLACED
-        puts [format "cts: %s given a repeater beside %s, %.1f um from its pins" [$inst getName] [[$load getInst] getName] \
-            [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]]
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-
 dict for {inst entry} $macro_clock {
     set wanted [lindex $entry 2]
     set arrival [pin_arrival [get_pins [$inst getName]/rclk]]
