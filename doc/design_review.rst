@@ -174,10 +174,12 @@ Revision 1.3
 
 The rows below are the cases of the changes of revision 1.3 (design plan, sections
 Crossings, Clocking and Spare cells), each worked through on the RTL or the flow. A row
-of severity none is a case that holds as designed, with the reason. The sign-off run of
-1.3 is not yet recorded, so the last column names the test or check without an outcome.
+of severity none is a case that holds as designed, with the reason.
 ``reset_fabric_ahb``, ``reset_fabric_scales`` and ``reset_fabric_copy`` run inside
-``test=reset_fabric``.
+``test=reset_fabric``. In the first whole sign-off run of the 1.3 layout (run record
+"Revision 1.3: fabric reset faults, a new layout with spare cells") the bench passed on
+the RTL and on the synthesized and final netlists, and the slack check passed. That run
+failed the clock check on port skew, so 1.3 is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -545,3 +545,33 @@ are ``make place`` on the committed flow.
      -
      - no cell added or moved (``base_layers`` kept), 6 nets rerouted
      - :doc:`eco2`
+   * - revision 1.3, first layout (commit 2ac54db), routed repair and final
+     - 5
+     - final
+     - +1.69 (SS, func); -92.2 at routing, before the routed repair
+     - 0
+     - +10.21 (FF)
+     - 27 (global routes)
+     - 0
+     - 26,589
+     - :doc:`release_1_3`
+   * - revision 1.3, first layout, whole sign-off run (development checkout), recorded
+     - 5
+     - sign-off: clocks FAIL, port skew 73.3 ps at SS (limit 35.45), 458 port registers over
+     - +2.0 (sign-off)
+     - 0
+     - +10.2 (FF)
+     -
+     - 0
+     - 20,828 (cell area)
+     - :doc:`release_1_3`
+   * - revision 1.3, macro repeaters beside far tree drivers (commit 85965ec, taken back)
+     - 5
+     - routed repair stopped: 250 to 850 router violations on M6 at x 150 to 172 um after about 30 minutes
+     - -119.3 at routing, before the routed repair
+     - -2,052 at routing
+     - +5.8 at routing
+     -
+     - not converged
+     -
+     - :doc:`release_1_3`

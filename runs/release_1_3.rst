@@ -1,0 +1,213 @@
+Revision 1.3: fabric reset faults, a new layout with spare cells
+================================================================
+
+Revision 1.3 mends two faults of the fabric reset in the RTL and is laid out by a new
+run of the whole flow from that RTL, with the outline, floorplan, pins, constraints and
+scripts of 1.0, the changes of revision 1.1 in the committed RTL and the spare cells of
+1.2 placed by a stage of the flow (design plan, sections RTL freeze and Spare cells).
+
+The faults
+----------
+
+A fabric reset alone returned ``FORCE_SCALE`` and ``ENERGY_SCALE`` to 0 in the fabric
+while the core kept its scales. Every configuration write sent the whole word
+``{PORT_EN, FORCE_SCALE, ENERGY_SCALE}``, and the core loaded both scales from every word
+it took, so the first write of ``CTRL.PORT_EN`` after such a reset put scales of 0 into a
+running core. A pair was then converted at 2^0 into sums held at the earlier scales. The
+configuration word now carries a load bit for each scale, set once software has written
+that scale since the last fabric reset, and the core loads a scale only when its bit is
+set.
+
+``ahb_hreadyout`` and ``ahb_hresp`` were registers with a synchronous reset from the
+fabric reset synchronizer, so the asynchronously asserted reset reached them only at the
+next ``clk_fabric`` edge, and from power-up they were unknown until the first edge. They
+are now forced to 1 and 0 by the synchronizer's output, which asserts with the pin, as
+the pair, import and drain handshakes are with the core reset.
+
+Tests
+-----
+
+The ``reset_fabric`` run of the bench now ends with three tests, each selectable alone
+by its own name. They were run on the RTL before the mend (revision 1.2's RTL) and after
+it, with the simulator's default seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - before the mend
+     - after
+   * - ``reset_fabric_ahb``: the two outputs 0.1, 0.3 and 0.5 ns after ``rst_fabric_n``
+       falls in each wait state of a ``STATUS`` read and in both ERROR cycles of a word
+       read of 0x006, and from power-up
+     - FAIL: 62 samples not at 1 and 0, the first 0.3 ns after power-up
+       (``hreadyout x hresp x``)
+     - pass
+   * - ``reset_fabric_scales``: a fabric reset after scales of 21, then ``PORT_EN`` alone,
+       or after a write of one scale or both, and a known pair (slots 140 and 268)
+     - FAIL: slot 140 drained as (1, 0, 0, 1), expected (2097152, -1048576, 524288,
+       2097152)
+     - pass
+   * - ``reset_fabric_copy``: a fabric reset at 0.4, 1.0 and 1.6 ns into each fabric cycle
+       of a scale copy (7 cycles), then ``PORT_EN`` alone and the known pair
+     - FAIL: slot 140 at neither the old scales nor the new ones (27, 21)
+     - pass; the new scale reached the core in 20 of 27 cut copies
+
+The three were added to ``reset_fabric`` rather than run alone, since the design check of
+the sign-off command allows at most 12 bench runs. With a trimmed bench, the single-scale
+cases were also seen to fail alone on the old RTL (the energy at 1 instead of 2^21 after
+``FORCE_SCALE`` alone). Every other bench run passes on both.
+
+Flow
+----
+
+Synthesis gave 89,696 cells with 30,945 registers (four more than 1.1: the two written
+bits and the two load bits of the held word). The spare stage runs on the clock-tree
+database and found 288 endpoints within 10 ps, whose paths hold 1,151 cells:
+
+.. code-block:: text
+
+   spares: keep-out of 1151 cells on the paths to 288 endpoints within 10.0 ps
+   spares: 132 groups on 19 by 10 squares of 15.0 um, 1 beyond clock reach at their target
+   spares: 1716 spare cells in 132 groups, 132 tie nets
+   spares: 0 spare flops and gates beyond 10 um of the pins of an ungated or root-level clock net
+
+Of 138 squares with rows over half their area, 6 have no free place outside the
+keep-out, so 132 groups stand, 1,716 cells on 192.5 um2.
+
+First whole run: port skew
+--------------------------
+
+The first layout (final DEF sha256 f7449edb, commit 2ac54db) routed with no marker and
+ended the routed repair at +1.85 ps of setup and +10.21 ps of hold in the flow's timing.
+``make signoff SIGNOFF_ARGS=--record`` in the development checkout took 8,025 s (the
+sign-off command 6,880 s at four jobs, 23.9 GB at most) and failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 24 items passed, 6879 s
+           fail port_skew/func/SS/clk_core: 0.073304 ns (at most 0.03545), gen_bank[2].u_bank.force_lane_scale[8]$_DFF_P_/CLK at 0.4329, mean 0.3595; 458 of 30777 port registers over
+   SIGNOFF FAIL facc (not signed off): 27 passed; failed: clocks
+
+The same miss showed in ``func`` and ``scan_capture`` at SS, TT and FF. Every other
+check passed, slack among them (setup +1.97 ps, hold +10.2 ps), and so did every own
+check and the equivalence proof beside it.
+
+The clock arrival of every ``clk_core`` register, read from the flow's database at SS,
+gave 456 registers more than 35.45 ps after the mean, all behind six buffers that hang
+on one trunk net, ``clknet_6_3__f_clk_core``: 306 of them behind ``clkbuf_leaf_72`` and
+``clkbuf_leaf_73``, 66 to 78 ps late. At the clock tree stage the same registers lay
+7 ps after the mean on average. The trunk's driver at x = 128 um also fed the clock
+buffer of the macro ``gen_bank[4].u_bank.gen_lane[2]``, 164 um away at the east edge.
+The clock tree stage hangs each macro on the tree net whose arrival best meets its aim
+and, among those within 10 ps of it, the nearest, and with placement parasitics on M5
+that long branch looked cheap. Routed on M6 and M7 it slowed the whole trunk: 171 ps of
+slew at ``clkbuf_leaf_11``, 231 ps at the far macro buffer. The routed repair's clock
+trim stepped the Vt of 95 leaf cells and was taken back, since it cost 22 ps of setup,
+and could not reach a trunk in any case.
+
+Two tries to keep far nets off the choice were stopped at the clock tree stage. With no
+tree net beyond 60 um, the east macros found no net near their aim and were clocked up
+to 44 ps after their registers (one from another macro's clock net). With the macro's
+buffer moved beside a far source, the two rounds that correct each macro's arrival did
+not settle: one macro ended 232 ps after its registers and another 174 ps ahead.
+
+A third try kept every choice of the tree stage and then gave each macro whose source
+driver lies more than 60 um away a repeater (the macro buffer's cell) beside that driver,
+so that the long wire hangs on the macro's own branch (commit 85965ec). Four macros took
+one:
+
+.. code-block:: text
+
+   cts: gen_bank\[1\].u_bank.gen_lane\[2\].u_sram.u_macro given a repeater beside clkbuf_6_5__f_clk_core, 73.8 um from its pins
+   cts: gen_bank\[4\].u_bank.gen_lane\[1\].u_sram.u_macro given a repeater beside clkbuf_6_7_0_clk_core, 61.0 um from its pins
+   cts: gen_bank\[4\].u_bank.gen_lane\[2\].u_sram.u_macro given a repeater beside clkbuf_6_3__f_clk_core, 165.6 um from its pins
+   cts: gen_bank\[4\].u_bank.gen_lane\[3\].u_sram.u_macro given a repeater beside clkbuf_6_7_0_clk_core, 99.0 um from its pins
+
+Those macros were clocked between 31 ps ahead of their registers and 9 ps after them at
+the tree stage, against about 60 ps ahead for the rest. On the routed layout no register
+lay more than 32 ps from the mean at SS (from 456 over 35.45 ps), and setup stood at
+-119.3 ps (TNS -2,052 ps) before the routed repair, against -92.2 ps in the first
+layout. The routed repair did not converge. Its rerouting after the second limit round
+still left 250 to 850 router violations after about 30 minutes, nearly all on M6 in the
+channel at x = 150 to 172 um, y = 15 to 45 um, where the congestion report shows
+horizontal edges at twice their capacity. The run was stopped and the repeaters were
+taken back (commit 477ecb7), so the flow builds the first layout again. A first run of
+this stage had a session of the routed repair left over from a stopped try running
+beside it and writing to the same folder, so it was repeated alone, with the same
+outcome.
+
+Sign-off figures of the first layout
+------------------------------------
+
+Every check but clocks passed in the first whole run:
+
+.. code-block:: text
+
+   PASS  lock 2/2, placement 4/4, size 2/2, structure 7/7, design 14/14, equiv 6/6,
+         grid 7/7, lvs 7/7, crossings 17/17, rtl 6/6, bench 16/16, macros 7/7,
+         parasitics 3/3, electrical 19/19, slack 63/63, corners 14/14, power 4/4,
+         coverage 3/3, routing 6/6, ir 2/2, gatesim 24/24, drc 3/3, mutants 2/2,
+         exceptions 3/3, constrained 26/26, sdc 30/30, goals 2/2
+   FAIL  clocks 18/24
+   figures: synth_cells=89676 cell_area_um2=20828 power_mw=176.35 setup_slack_ns=0.001972
+            hold_slack_ns=0.010201 timed_endpoints=2.9602e+05
+
+IR drop was 1.67% on VDD (11.7 mV, at a macro clock buffer of bank 3) and 1.38% on VSS
+(limit 2.4%). Coverage was 99.8% of lines and branches, mutants 96.7% of all and 95.0%
+of control, with survivor 108 (equivalent, as before). Clock slew was 42.3 ps at TT
+(limit 60). The own checks and the equivalence proof beside it passed on the same final
+netlist:
+
+.. code-block:: text
+
+   SLVT share: PASS 9.73% of 114043 cells (11099 SLVT, limit 35%)
+   clock gating: PASS 95.62% of 31077 flops behind a clock gate (29715, limit 92%)
+   scan shift: PASS 32 chains, 30941 flops, 2915 shifted bits arrived after their chain's length (165 to 993), and again after a capture edge
+   reset X: PASS on RTL and on build/facc/final/facc.v
+   power idle share: PASS 8.8%; power quarter share: PASS 32.2%
+   equivalence: PASS
+
+The views' power at TT with the final SPEF was 10.06, 37.20 and 115.91 mW of standard
+cells idle, at quarter load and sustained (8.7% and 32.1%). The timing models agreed with
+the routed design within 2.5 ps on 69 arcs (``make model-check``). These figures rest on
+the typical-only macro view and are estimates where they involve the macros. The run's
+rows were not committed to ``runs/signoff.csv``, which still holds the record of 1.0,
+because the run did not pass.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (sign-off, recorded)
+     - 1.3 first layout (sign-off)
+   * - setup WNS at SS
+     - +2.2 ps
+     - +2.0 ps
+   * - hold at FF
+     - +5.7 ps
+     - +10.2 ps
+   * - port skew at SS
+     - +27.7 ps
+     - +73.3 ps (limit 35.45), FAIL
+   * - spare groups
+     - 134
+     - 132
+   * - standard-cell power, sustained (TT)
+     - 114.74 mW
+     - 115.91 mW
+   * - IR drop, VDD
+     - 1.42%
+     - 1.67%
+
+Not done
+--------
+
+1.3 is not signed off. The port skew of the first layout stands, and a fix that keeps
+the long macro branches off the trunks without crowding the channel at x = 150 to
+172 um is the next work: the repeaters could stand nearer the macros, or the four macros
+could take a source in their own bank columns with the offset made up by a delay buffer.
+No run was made with the release bars, and ``.ci/run`` was not rehearsed on this commit.
