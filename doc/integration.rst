@@ -15,10 +15,10 @@ nothing else. Logs and intermediate files go to ``build/facc/views_work/``. Ever
 view, the timing models included, comes from the current layout, which the whole
 flow builds from the RTL of revision 1.3 with the outline, floorplan, pins,
 constraints and scripts of 1.0 and a stage for spare cells between the clock tree
-and routing (design plan, section Spare cells). The figures below that were measured
-on a layout (the models against the layout, the clock arrivals, power and static IR
-drop) were taken on the 1.0 layout, final DEF sha256 83d57544, and have not yet been
-taken on the current one.
+and routing (design plan, section Spare cells). The figures below that were measured on a layout (the models against the layout, the
+clock arrivals, power and static IR drop) were taken on the first layout of revision
+1.3, final DEF sha256 f7449edb, which failed the sign-off command's port-skew check and
+is not signed off (run record Revision 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +123,12 @@ The setup arcs of the models leave out the 21 ps setup uncertainty, and their
 clock-to-output arcs come out 3.2% to 4.8% short, which is about the 5% late
 derate. The top adds both when it times the block like any other cell with its
 own uncertainty and derates. Read that way, the models agree with the block's own
-timing of the routed layout within 3 ps at SS, TT and FF on the arcs compared,
+timing of the routed layout within 2.5 ps at SS, TT and FF on the 69 arcs compared,
 which cover every interface. The comparison is in the run record Timing models
 against the routed design.
 
-The hold arcs of the core-clock inputs are large and positive (160 to 340 ps at
-SS and 140 to 215 ps at FF, at a clock slew of 30 ps), because the block's clock
+The hold arcs of the core-clock inputs are large and positive (62 to 273 ps at SS
+and 77 to 173 ps at FF over the models' slew tables), because the block's clock
 reaches its registers long after the clock pin. The top must balance its
 registers on these ports to the arrivals under Clocks.
 
@@ -228,7 +228,7 @@ arrivals below are measured on the routed layout from the edge at the clock
 source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin.
 
-.. list-table:: Mean clock arrival at the registers (ps), final layout (DEF sha256 83d57544)
+.. list-table:: Mean clock arrival at the registers (ps), final layout (DEF sha256 f7449edb)
    :header-rows: 1
 
    * - clock
@@ -236,13 +236,13 @@ pin.
      - TT
      - FF
    * - ``clk_core``
-     - 406.4
-     - 309.5
-     - 254.3
+     - 360.8
+     - 272.0
+     - 222.2
    * - ``clk_fabric``
-     - 137.9
-     - 99.0
-     - 77.4
+     - 109.6
+     - 79.1
+     - 62.2
 
 Resets
 ------
@@ -326,7 +326,7 @@ of cycles with each enable high. ``power/`` holds each window's activity
 start), each power report (``*_power.txt``), the figures (``figures.json``) and the
 check's summary.
 
-.. list-table:: Power at TT, from ``make views`` in a fresh clone of commit 12ce57e (final DEF sha256 83d57544)
+.. list-table:: Power at TT, from ``make views`` of commit 2ac54db (final DEF sha256 f7449edb)
    :header-rows: 1
 
    * - run
@@ -340,25 +340,25 @@ check's summary.
    * - idle
      - Clocks run and the ports are open, but no pair or import transfer is offered. ``drain_ready`` is high and no drain runs.
      - 226.6 to 1,644.6
-     - 9.32
+     - 10.06
      - 3.00
-     - 12.32
-     - 8.1%
-     - 7.2%
+     - 13.06
+     - 8.7%
+     - 7.6%
    * - quarter
      - One pair result every other core cycle, on the four pair ports in turn, to random slots. There is no import or drain traffic.
      - 262.0 to 1,680.0
-     - 36.01
+     - 37.20
      - 14.41
-     - 50.42
-     - 31.4%
-     - 29.4%
+     - 51.61
+     - 32.1%
+     - 29.6%
    * - sustained
      - Every pair port and the import port offer a transfer each cycle, with slots spread uniformly, and drains stream with ``drain_ready`` high. The block retires 0.76 updates per bank per cycle.
      - 403.8 to 1,821.8
-     - 114.73
+     - 115.91
      - 56.60
-     - 171.33
+     - 172.51
      - 100%
      - 100%
 
@@ -374,12 +374,12 @@ Static IR drop
 The sign-off ir check solves the static drop of each rail on the routed grid at
 the power of the sustained workload, taken at the 0.70 V typical supply, with the
 strap pieces under the bump pads as the only sources. The check was run on the
-layout of the Power table in the whole sign-off run of commit 12ce57e, where it took
-175 mW in all.
+layout of the Power table in the first whole sign-off run of revision 1.3, where it
+took 176 mW in all.
 The drop is linear in the load, so the figures at 1.25 times that load are scaled
 from it.
 
-.. list-table:: Static IR drop, sign-off ir check of the whole run of commit 12ce57e
+.. list-table:: Static IR drop, sign-off ir check of the first whole run of revision 1.3
    :header-rows: 1
 
    * - rail
@@ -388,21 +388,22 @@ from it.
      - limit at 1.25 times sustained
      - share of that limit
    * - VDD
-     - 9.97 mV (1.42%)
-     - 12.5 mV (1.78%)
+     - 11.7 mV (1.67%)
+     - 14.6 mV (2.09%)
      - 3%
-     - 59%
+     - 70%
    * - VSS
-     - 9.58 mV (1.37%)
-     - 12.0 mV (1.71%)
+     - 9.64 mV (1.38%)
+     - 12.1 mV (1.72%)
      - 3%
      - 57%
 
-The worst point of VDD is at (176.5, 34.3) um, beside the clock buffer of a macro of
-bank 3, and that of VSS at (121.9, 27.0) um, at a leaf clock buffer in the south half. The specification's limit of 3% per rail at 1.25 times the sustained power
-holds for the whole supply path, and the drops of the levels add. The block takes 59%
-of it on VDD and 57% on VSS, so the bumps, the package and the levels above must keep
-their own drop at that load within 1.22% (8.5 mV) on VDD and 1.29% (9.0 mV) on VSS.
+The worst point of VDD is at (176.5, 34.3) um, at the clock buffer of a macro of
+bank 3, and that of VSS at (66.8, 67.5) um. The specification's limit of 3% per rail at
+1.25 times the sustained power holds for the whole supply path, and the drops of the
+levels add. The block takes 70% of it on VDD and 57% on VSS, so the bumps, the package
+and the levels above must keep their own drop at that load within 0.91% (6.4 mV) on VDD
+and 1.28% (9.0 mV) on VSS.
 
 Estimates
 ---------
