@@ -12,13 +12,12 @@ slots in 20 `fakeregfile_128x64` macros.
 
 ![layout of facc: macros in blue along the south half, the five bank channels between them, the north band of standard cells under the pins](doc/images/facc_layout.png)
 
-The picture shows the floorplan and placement of the final layout, without wires: the
-20 macros in five bank columns along the south half, the bank channels between the
-macro pairs, and the north band of port, drain, AHB and control logic under the 1,230
-north pins. It was drawn from the layout of commit 5e99975, whose final DEF is the one
-that every later whole run rebuilt (sha256 83d57544). Release 1.1 differs from it by 77 cells added and 9
-removed among the north band's register logic, which the picture does not resolve, and
-release 1.2 adds 134 groups of spare cells (their picture is in `doc/images`).
+The picture shows the floorplan and placement of the final layout of revision 1.3,
+without wires: the 20 macros in five bank columns along the south half, the bank
+channels between the macro pairs, and the north band of port, drain, AHB and control
+logic under the 1,230 north pins. It was drawn by `make picture` from the final DEF of
+commit 2ac54db (sha256 f7449edb). `doc/images/facc_spares.png` (`make picture-spares`)
+outlines the 132 spare groups of the same layout.
 
 ## Releases
 
@@ -26,14 +25,65 @@ release 1.2 adds 134 groups of spare cells (their picture is in `doc/images`).
 |---|---|---|---|
 | 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone; again with the release bars in `make signoff` of both levels at commit d9b819b |
 | 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone of 485cb00, and with the release bars in `make signoff` of both levels in a fresh clone of d9b819b |
-| 1.2 (ECO 2) | 134 groups of spare cells in the 1.1 layout, for later fixes in metal alone; no logic change | commit becbaa2 | SIGNOFF PASS in a recorded run; the run with the release bars from a fresh clone is still to be made |
+| 1.2 (ECO 2) | 134 groups of spare cells in the 1.1 layout, for later fixes in metal alone; no logic change | commit becbaa2 | SIGNOFF PASS in a recorded run; not run with the release bars, and replaced by 1.3 |
+| 1.3 | two mends of the fabric reset (the scales that a configuration copy carries after a fabric reset, and the AHB outputs from the assertion of the reset), laid out by a new run of the whole flow with the changes of 1.1 in the RTL and 132 groups of spare cells | commit 2ac54db | not signed off: its first whole run gave SIGNOFF FAIL on port skew alone, 27 checks passed |
 
-No release is tagged in the repository; each is named by its commit.
+No release is tagged in the repository; each is named by its commit. Releases 1.1
+and 1.2 were ECOs on the 1.0 layout. Their patches and scripts stay in the tree outside
+the build, and `make` at commit 858a10b rebuilds 1.0, 1.1 and 1.2 and runs their
+sign-off; the commands named in their sections below are those of that commit.
+
+## Release 1.3
+
+Revision 1.3 mends two faults of the fabric reset. A configuration copy now carries a
+load bit for each scale, set once software has written that scale since the last
+fabric reset, so a fabric reset alone followed by `CTRL.PORT_EN` keeps the core's
+scales; and `ahb_hreadyout` and `ahb_hresp` are forced to 1 and 0 from the assertion
+of `rst_fabric_n` (interface specification, sections Configuration, AHB-Lite slave and
+Revisions). The committed RTL also holds the changes of 1.1, so the whole flow builds
+the layout from RTL, with the outline, floorplan, pins and constraints of 1.0. Spare
+cells are placed by a stage of the flow between the clock tree and routing, by the rule
+of 1.2 (design plan, section Spare cells), and the spare inventory is among the views.
+The run record is `runs/release_1_3.rst`.
+
+**Release 1.3, not signed off.** Its figures come from commit 2ac54db (final DEF sha256
+f7449edb). Later commits change only documents and a clock tree change that was taken
+back, so `make` at the current commit builds the same flow; that rebuild has not been
+run. `make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
+layout, took 8,025 s and gave `SIGNOFF FAIL facc (not signed off): 27 passed; failed:
+clocks`: 458 of 30,777 port registers were clocked more than 35.45 ps after the mean at
+SS, up to 73.3 ps, in `func` and `scan_capture` at every corner. They hang behind one
+trunk of the clock tree that the tree stage also gave a macro 164 um away, a wire that
+slowed the whole trunk once routed. Every other check passed, among them slack, bench and
+gate simulation (MBIST and the new tests on the final netlist), equivalence, LVS, DRC
+and IR drop, and so did every own check and the equivalence proof. A try that gave the
+far macros repeaters met the skew window on the routed layout, but its routed repair did
+not converge and it was taken back (`runs/release_1_3.rst`). The run's rows are not in
+`runs/signoff.csv`, which keeps the record of 1.0, and the miss stands in
+`signoff/pending`.
+
+| target | required | measured, 1.3 first layout | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +2.0 ps at SS, TNS 0; hold +10.2 ps at FF | sign-off slack |
+| clock tree and port skew | port registers within 5% of the period of the mean at every corner | **missed**: 458 registers over, up to 73.3 ps after the mean at SS (limit 35.45 ps); clock slew 42.3 ps at TT (limit 60) | sign-off clocks (18 of 24) |
+| sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | sign-off bench |
+| SLVT share | at most 35% of cells | 9.73% (11,099 of 114,043) | `make checks` |
+| flops behind clock gates | at least 92% | 95.62% (29,715 of 31,077; the 132 spare flops count as ungated) | `make checks` |
+| idle power | at most 15% of full load | 8.7% (10.06 of 115.91 mW, TT, final SPEF); 8.8% by the check's own extraction | `make views`, `make checks` |
+| quarter-load power | at most 40% of full load | 32.1% (37.20 of 115.91 mW); 32.2% by the check's own extraction | `make views`, `make checks` |
+| static IR drop per rail | at most 2.4% at the sustained workload | 1.67% on VDD, 1.38% on VSS (estimates, macro model) | sign-off ir |
+| scan | shift through every chain | 32 chains, 30,941 flops, 2,915 shifted bits correct; the 132 spare flops, on no chain, exempted by name | `make checks` |
+| no unknown control output after reset | none | none, on RTL and the final netlist | `make checks` |
+| MBIST | passes in simulation on the final netlist | passes, with the macro fault found | sign-off gatesim |
+| routing, DRC, LVS | no violation | 0 router markers; sign-off routing, DRC (84 of 420 windows) and LVS pass | sign-off routing, drc, lvs |
+| equivalence | final netlist equal to synthesis and RTL | equal | sign-off equiv and rtl, `make equivalence` |
+| coverage, mutants | as the specification's limits require | 99.8% lines and branches; mutants pass, survivor 108 (equivalent) | sign-off coverage and mutants |
+| spare clock reach | each spare flop and clock gate within 10 um of an ungated or root-level net of a clock that drives registers or gates | 264 of 264 | `make final` |
 
 ## Release 1.2 (ECO 2)
 
 Revision 1.2 puts spare cells into the released 1.1 layout, so that the next fixes can
-be made in metal alone (design plan, section ECO 2). One group of 13 cells (two
+be made in metal alone (design plan at commit 858a10b, section ECO 2). One group of 13 cells (two
 inverters, NAND2, NOR2, AOI21, OAI22, three buffers, a scan flop, a clock gate, a
 tie-high and a tie-low cell) stands on every square of a 15 um grid whose rows cover
 half of it: 134 groups, 1,742 cells, 195.4 um2 (0.95% of the cell area). Every spare
@@ -44,7 +94,7 @@ which it checks by sha256: it places the spares clear of a keep-out taken from t
 sign-off run, routes their tie nets with every other wire of 1.1 held, and fails if an
 endpoint of the keep-out loses more than 1 ps. No RTL or model changes; `eco/eco2/`
 holds the testbench patch of 1.2, applied after ECO 1's. The spare inventory is among
-the views, and the integration notes (section Revision 1.2) say how a metal-only fix
+the views, and the integration notes (section Spare cells) say how a metal-only fix
 uses it.
 
 **Release 1.2, recorded; not yet run with the release bars.** Its figures come from
@@ -96,7 +146,7 @@ and flow scripts stay at 1.0, so `make` still rebuilds the 1.0 layout bit for bi
 (final DEF sha256 83d57544), and `eco/eco1/` holds the RTL, model and testbench
 changes as patches that make applies to a copy. The ECO stage copies the fan-in cones
 of the four registers whose data changed into the 1.0 final database, with every
-start cell locked, and routes only the changed nets (plan, section ECO 1). The 1.0
+start cell locked, and routes only the changed nets (plan at commit 858a10b, section ECO 1). The 1.0
 layout has no spare cells, so this is an all-layer ECO.
 
 **Release 1.1, signed off.** Its figures come from commit 485cb00; commit d9b819b,
@@ -155,10 +205,11 @@ check of the release run that covers it, all passed. `signoff/pending` is empty.
 ## RTL freeze
 
 The RTL and the outline were frozen at commit 92e6078 with `NUM_BANKS = 5`: die
-278.10 x 140.40 um (39,045 um2), core 273.78 x 136.08 um (37,256 um2). One change
-has followed, for a sign-off finding (the reset synchronizer's test-mode bypass,
-see the plan's section RTL freeze). The outline is unchanged and stands in the locked
-limits as a goal.
+278.10 x 140.40 um (39,045 um2), core 273.78 x 136.08 um (37,256 um2). The changes
+since, each with its reason, are listed in the plan's section RTL freeze: the reset
+synchronizer's test-mode bypass for a sign-off finding, the fault summary bits of 1.1
+and the two mends of 1.3. The outline is unchanged and stands in the locked limits as
+a goal.
 
 ## Release 1.0 targets and results
 
@@ -198,6 +249,37 @@ port-skew window leaves the drain's gates no later clock than they have.
 
 ## Closed and open
 
+### Release 1.3
+
+Closed:
+
+- Both faults mended in the RTL; the interface specification states once, in section
+  Configuration, what a copy carries after a fabric reset, and in section AHB-Lite slave
+  the outputs from the assertion of the reset.
+- Tests in the `reset_fabric` run: the outputs before the next edge in every wait state
+  and both ERROR cycles and from power-up, a fabric reset alone followed by `PORT_EN`
+  alone or one or both scale writes, and a fabric reset in each fabric cycle of a copy.
+  Each failed on the RTL before the mend and passes after it.
+- The changes of 1.1 in the committed RTL, model and testbench; a new run of the whole
+  flow with a spare-cell stage (132 groups, 1,716 cells) and the spare inventory among the
+  views; the ECO targets out of the Makefile and the landing checks.
+- The interface specification's ten corrections and additions (QUIET during BIST, the copy
+  after a core reset, the -2^63 exception, the first transfer after a fabric reset, slower
+  clocks, same-cycle transfers for the range flag, `test_bist_start` widths, no wait state
+  at unused addresses, ERROR at any address, and the order of one source's updates).
+
+Open:
+
+- Sign-off: the port skew of the first layout (above). A fix is the next work
+  (`runs/release_1_3.rst`, section Not done). No run with the release bars has been made.
+- `.ci/run` was not rehearsed on this commit; the landing checks now run the one flow.
+- Weaknesses: no bench run opens the ports after a fabric reset followed by a core reset
+  with no scale write, and none looks for a glitch at the fabric reset's release (design
+  review rows T4 and T5); the `reset_fabric` run's older sweep releases the reset from a
+  point inside a fabric cycle, a little under the specified 4 cycles; the three new tests
+  were seen failing alone only when run by their own names. The weaknesses of 1.2 below
+  stand for 1.3, the 0.5 ns reset bound among them.
+
 ### Release 1.2 (ECO 2)
 
 Closed:
@@ -205,7 +287,7 @@ Closed:
 - The spare rule (15 um grid, 13 cells a group, Vt and reasons) in the plan, section
   ECO 2, with the count and area derived; the stage on the 1.1 database with its start
   check, keep-out, held wires and slack check (`make eco2-final`); the inventory among
-  the views; the integration notes' section Revision 1.2; the layout picture with the
+  the views; the integration notes' section Revision 1.2 (at 858a10b); the layout picture with the
   groups outlined.
 - `signoff/facc_eco2.toml` with the locked limits, its frozen table and goals written
   before the run: SIGNOFF PASS in the recorded run (`runs/eco2.rst`).
@@ -226,9 +308,8 @@ Closed:
 
 Open:
 
-- The run with the release bars: `make signoff SIGNOFF_ARGS=--release` in a fresh clone
-  (1.0 and 1.2, about 4.6 to 4.8 hours) has not been made, so its time and peak memory
-  are not measured.
+- The run with the release bars of 1.2 has not been made. Revision 1.3 replaces its
+  layout, and the make targets that run it stand at commit 858a10b only.
 - The metal-only trial's second sign-off run judged a copy of the stage's output with
   the configuration's folders pointed at it (`-D`); `make` at commit 392a3db then built
   the same trial DEF (sha256 0845770e), but `make eco2-trial` has not run its sign-off
@@ -261,7 +342,7 @@ Closed:
   of every set bit, kept by a W1C of some, lowered by a core reset, and read by the
   first access after it) and of the version, in the existing runs. The patched bench
   fails on the 1.0 RTL and the 1.0 final netlist (`runs/eco1.rst`).
-- Views of 1.1 (`make eco1-views`) and the integration notes' section Revision 1.1.
+- Views of 1.1 (`make eco1-views`) and the integration notes' section Revision 1.1 (at 858a10b).
 - Landing checks: the ECO's function checks, stage, frozen check and equivalence run in
   CI (see Building for the time).
 
@@ -296,8 +377,7 @@ Open:
   Timing models against the layout).
 - The 1.0 bench's reset check was moved to the interface specification's new bound
   after these runs. Bench, coverage and mutants of 1.0 pass with it (run with `--only`,
-  `runs/eco2.rst`); the whole sign-off of 1.0 with it is part of the coming run with the
-  release bars.
+  `runs/eco2.rst`); no whole sign-off of 1.0 has been run with it.
 
 ## Documents
 
@@ -307,8 +387,7 @@ Open:
 | `doc/plan.rst` | design plan: structure, pipeline, clocking, crossings, size, throughput, floorplan, power grid |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/integration.rst` | integration notes for the chip team |
-| `eco/eco1/` | ECO 1: the RTL, model and testbench changes of revision 1.1 as patches |
-| `eco/eco2/` | ECO 2: the testbench patch of revision 1.2 and the keep-out taken from the 1.1 sign-off run |
+| `eco/eco1/`, `eco/eco2/` | the patches of releases 1.1 and 1.2 and the keep-out of ECO 2, used at commit 858a10b |
 | `runs/table.rst` | every run of the flow with its figures, and a record of each run that decided something |
 | `tools/README.rst` | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
@@ -320,24 +399,17 @@ Verilator and the `signoff` command, which is the project's sign-off.
 
 | command | result |
 |---|---|
-| `make check` | the landing checks of all three revisions: function (bench, coverage, mutants) on the 1.0 sources, (bench, mutants) on ECO 1's patched sources and the bench on ECO 2's, the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules, and for each ECO its stage, its frozen check and its equivalence. This is the test command that CI runs. |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
-| `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | ECO 1: the patched copy of the sources, its synthesis, the functional patch, and the ECO stage with its layout stream, under `build/facc_eco1/` |
-| `make eco2-src`, `make eco2-final`, `make eco2`, `make eco2-picture`, `make eco2-trial` | ECO 2: the patched copy of the sources, the stage with its keep-out slack check, the layout stream, the picture with the spare groups, and the metal-only trial on a scratch copy, under `build/facc_eco2/` and `build/facc_eco2_trial/` |
-| `make views` | the hand-off views of 1.0 in `build/facc/views/`, of 1.1 in `build/facc_eco1/views/` and of 1.2 in `build/facc_eco2/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order and scan chain files, the power reports of the idle, quarter and sustained runs with their activity, and for 1.2 the spare inventory (`make release-views`, `make eco1-views` and `make eco2-views` build one revision) |
-| `make model-check` | the 1.0 Liberty models' setup and clock-to-output figures against the routed design at each corner |
-| `make signoff` | every stage from a clean checkout to GDS for 1.0, ECO 1 and ECO 2; the whole `signoff run` of `signoff/facc.toml` (1.0) with the project's own checks and equivalence proof on its final netlist; the rebuilt 1.0 and 1.1 final DEFs checked against their releases' sha256; then the same sign-off of `signoff/facc_eco2.toml` (1.2), one run at a time. `make signoff-release`, `make signoff-eco1` and `make signoff-eco2` run one revision. |
+| `make check` | the landing checks: function (bench, coverage, mutants), the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules. This is the test command that CI runs. |
+| `make synth`, `make place`, `make cts`, `make spares`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
+| `make views` | the hand-off views in `build/facc/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order, the scan chains, the spare inventory, and the power reports of the idle, quarter and sustained runs with their activity |
+| `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
+| `make picture`, `make picture-spares` | the layout picture, and the same with the spare groups outlined |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then the whole `signoff run` of `signoff/facc.toml` with the project's own checks and equivalence proof on its final netlist |
 
-`.ci/run` on a fresh clone of commit 392a3db, with an empty build folder and an empty
-home folder, passed all 16 of its steps in 1,955 s (33 minutes), while a sign-off run
-of the metal-only trial (four jobs) shared the machine: placement 42 s, the flow 991 s,
-ECO 1's stage 68 s and ECO 2's stage 373 s, then ECO 2's frozen check 212 s on the
-critical path, with the release's layout checks (922 s), the equivalence proofs and the
-floorplan rules beside them. The function checks (682 s for the release, 543 s for ECO 1
-and 73 s for ECO 2's bench) and the early check (918 s) run beside the flow. Alone on
-the machine the same flow took 644 s (commit b457926, whose whole run without ECO 2
-took 1,444 s); this run was not repeated alone. Earlier measurements were 2,166 s
-(b5d3563) and 1,855 s (the CI run of d9b819b).
+`.ci/run` runs `make check` from a fresh clone. Its last rehearsal, on commit 392a3db,
+passed 16 steps in 1,955 s with the ECO steps that the landing checks no longer run; it
+has not been rehearsed since the flow gained the spare stage. The flow alone took about
+15 minutes in the development checkout for the 1.3 layout.
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
 are then committed. `make signoff SIGNOFF_ARGS=--release` applies
