@@ -200,7 +200,7 @@ clone with an empty build folder, ended SIGNOFF PASS:
 
 Every own check and `make equivalence` passed on the same final netlist, every view of
 `make views` built in the second clone, and every row of the design review names the
-check of the release run that covers it, all passed. `signoff/pending` is empty.
+check of the release run that covers it, all passed. `signoff/pending` was empty then.
 
 ## RTL freeze
 
