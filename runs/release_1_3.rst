@@ -210,4 +210,5 @@ Not done
 the long macro branches off the trunks without crowding the channel at x = 150 to
 172 um is the next work: the repeaters could stand nearer the macros, or the four macros
 could take a source in their own bank columns with the offset made up by a delay buffer.
-No run was made with the release bars, and ``.ci/run`` was not rehearsed on this commit.
+No run was made with the release bars. ``.ci/run`` on a fresh clone of commit e531f78
+passed its 7 steps in 1,959 s and rebuilt the first layout (final DEF sha256 f7449edb).

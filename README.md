@@ -48,8 +48,7 @@ The run record is `runs/release_1_3.rst`.
 
 **Release 1.3, not signed off.** Its figures come from commit 2ac54db (final DEF sha256
 f7449edb). Later commits change only documents and a clock tree change that was taken
-back, so `make` at the current commit builds the same flow; that rebuild has not been
-run. `make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
+back, and `.ci/run` on a fresh clone of commit e531f78 rebuilt the same final DEF. `make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
 layout, took 8,025 s and gave `SIGNOFF FAIL facc (not signed off): 27 passed; failed:
 clocks`: 458 of 30,777 port registers were clocked more than 35.45 ps after the mean at
 SS, up to 73.3 ps, in `func` and `scan_capture` at every corner. They hang behind one
@@ -272,7 +271,6 @@ Open:
 
 - Sign-off: the port skew of the first layout (above). A fix is the next work
   (`runs/release_1_3.rst`, section Not done). No run with the release bars has been made.
-- `.ci/run` was not rehearsed on this commit; the landing checks now run the one flow.
 - Weaknesses: no bench run opens the ports after a fabric reset followed by a core reset
   with no scale write, and none looks for a glitch at the fabric reset's release (design
   review rows T4 and T5); the `reset_fabric` run's older sweep releases the reset from a
@@ -406,10 +404,12 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | `make picture`, `make picture-spares` | the layout picture, and the same with the spare groups outlined |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole `signoff run` of `signoff/facc.toml` with the project's own checks and equivalence proof on its final netlist |
 
-`.ci/run` runs `make check` from a fresh clone. Its last rehearsal, on commit 392a3db,
-passed 16 steps in 1,955 s with the ECO steps that the landing checks no longer run; it
-has not been rehearsed since the flow gained the spare stage. The flow alone took about
-15 minutes in the development checkout for the 1.3 layout.
+`.ci/run` on a fresh clone of commit e531f78, with an empty build folder and an empty
+home folder, passed all 7 of its steps in 1,959 s (33 minutes): placement 45 s, the flow
+814 s, then the release's layout checks (1,100 s), the equivalence proof and the
+floorplan rules beside each other, with the function checks (891 s) and the early check
+(1,069 s) beside the flow. Its final DEF was that of the sign-off run above (sha256
+f7449edb).
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
 are then committed. `make signoff SIGNOFF_ARGS=--release` applies
