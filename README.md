@@ -48,7 +48,8 @@ The run record is `runs/release_1_3.rst`.
 
 **Release 1.3, not signed off.** Its figures come from commit 2ac54db (final DEF sha256
 f7449edb). Later commits change only documents and a clock tree change that was taken
-back, and `.ci/run` on a fresh clone of commit e531f78 rebuilt the same final DEF. `make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
+back, and `.ci/run` on a fresh clone of commit e531f78 rebuilt the same final DEF.
+`make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
 layout, took 8,025 s and gave `SIGNOFF FAIL facc (not signed off): 27 passed; failed:
 clocks`: 458 of 30,777 port registers were clocked more than 35.45 ps after the mean at
 SS, up to 73.3 ps, in `func` and `scan_capture` at every corner. They hang behind one
