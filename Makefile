@@ -22,7 +22,7 @@ export PIN_ORDER_FILE := $(BUILD)/floorplan/pin_order.txt
 export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
-.PHONY: all synth floorplan place cts spares route eco final final-layout views release-views picture early clean FORCE
+.PHONY: all synth floorplan place cts spares route eco branches final final-layout views release-views picture early clean FORCE
 
 all: final views
 
@@ -33,6 +33,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 spares: $(BUILD)/spares/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+branches: $(BUILD)/branches/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 # the final database without the layout stream, for the landing checks
 final-layout: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v
@@ -105,8 +106,15 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	SIGNOFF_MODE=$(LAYOUT_MODE) $(PNR) flow/eco.tcl > $(BUILD)/eco/log.txt 2>&1
 
+# long macro clock branches off the trunks, with repair, on the routed database
+$(BUILD)/branches/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$@,$< flow/branches.tcl flow/clock_trim.tcl $(FLOW_FILES),$(PNR_TOOL) $(LAYOUT_MODE))
+
+$(BUILD)/branches/$(DESIGN).odb: $(BUILD)/branches/inputs.sha256
+	SIGNOFF_MODE=$(LAYOUT_MODE) $(PNR) flow/branches.tcl > $(BUILD)/branches/log.txt 2>&1
+
 # final database, layout views and parasitics
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/branches/$(DESIGN).odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/clock_reach.tcl flow/spare_inventory.tcl $(FLOW_FILES),$(PNR_TOOL))
 
 FINAL_VIEWS := $(foreach suffix,odb def v sdc lef spef,$(BUILD)/final/$(DESIGN).$(suffix)) $(BUILD)/final/spares.txt

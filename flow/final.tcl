@@ -1,7 +1,7 @@
-set previous_stage eco
+set previous_stage branches
 set corners {SS FF}
 set clock_tree_built 1
-set parasitics_stage eco
+set parasitics_stage branches
 source flow/setup.tcl
 source flow/clock_reach.tcl
 source flow/spare_inventory.tcl
