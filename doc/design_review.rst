@@ -176,10 +176,10 @@ The rows below are the cases of the changes of revision 1.3 (design plan, sectio
 Crossings, Clocking and Spare cells), each worked through on the RTL or the flow. A row
 of severity none is a case that holds as designed, with the reason.
 ``reset_fabric_ahb``, ``reset_fabric_scales`` and ``reset_fabric_copy`` run inside
-``test=reset_fabric``. In the first whole sign-off run of the 1.3 layout (run record
-"Revision 1.3: fabric reset faults, a new layout with spare cells") the bench passed on
-the RTL and on the synthesized and final netlists, and the slack check passed. That run
-failed the clock check on port skew, so 1.3 is not signed off.
+``test=reset_fabric``. In the recorded whole sign-off run of the 1.3 layout (commit
+404566b; run record "Revision 1.3: fabric reset faults, a new layout with spare cells")
+the bench passed on the RTL and on the synthesized and final netlists, and the run ended
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,9 @@ view, the timing models included, comes from the current layout, which the whole
 flow builds from the RTL of revision 1.3 with the outline, floorplan, pins,
 constraints and scripts of 1.0 and a stage for spare cells between the clock tree
 and routing (design plan, section Spare cells). The figures below that were measured on a layout (the models against the layout, the
-clock arrivals, power and static IR drop) were taken on the first layout of revision
-1.3, final DEF sha256 f7449edb, which failed the sign-off command's port-skew check and
-is not signed off (run record Revision 1.3).
+clock arrivals, power and static IR drop) were taken on the layout of revision 1.3 built
+by commit 404566b, final DEF sha256 99044f28, whose whole sign-off run passed (run
+record "Revision 1.3: fabric reset faults, a new layout with spare cells").
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,8 @@ timing of the routed layout within 2.5 ps at SS, TT and FF on the 69 arcs compar
 which cover every interface. The comparison is in the run record Timing models
 against the routed design.
 
-The hold arcs of the core-clock inputs are large and positive (62 to 273 ps at SS
-and 77 to 173 ps at FF over the models' slew tables), because the block's clock
+The hold arcs of the core-clock inputs are large and positive (62.6 to 333.4 ps at SS
+and 70.7 to 206.3 ps at FF over the models' tables, the scan inputs included), because the block's clock
 reaches its registers long after the clock pin. The top must balance its
 registers on these ports to the arrivals under Clocks.
 
@@ -228,7 +228,7 @@ arrivals below are measured on the routed layout from the edge at the clock
 source, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) on the clock
 pin.
 
-.. list-table:: Mean clock arrival at the registers (ps), final layout (DEF sha256 f7449edb)
+.. list-table:: Mean clock arrival at the registers (ps), final layout (DEF sha256 99044f28)
    :header-rows: 1
 
    * - clock
@@ -236,9 +236,9 @@ pin.
      - TT
      - FF
    * - ``clk_core``
-     - 360.8
-     - 272.0
-     - 222.2
+     - 361.3
+     - 272.3
+     - 222.5
    * - ``clk_fabric``
      - 109.6
      - 79.1
@@ -326,7 +326,7 @@ of cycles with each enable high. ``power/`` holds each window's activity
 start), each power report (``*_power.txt``), the figures (``figures.json``) and the
 check's summary.
 
-.. list-table:: Power at TT, from ``make views`` of commit 2ac54db (final DEF sha256 f7449edb)
+.. list-table:: Power at TT, from ``make views`` of commit 404566b (final DEF sha256 99044f28)
    :header-rows: 1
 
    * - run
@@ -340,25 +340,25 @@ check's summary.
    * - idle
      - Clocks run and the ports are open, but no pair or import transfer is offered. ``drain_ready`` is high and no drain runs.
      - 226.6 to 1,644.6
-     - 10.06
+     - 10.12
      - 3.00
-     - 13.06
+     - 13.12
      - 8.7%
      - 7.6%
    * - quarter
      - One pair result every other core cycle, on the four pair ports in turn, to random slots. There is no import or drain traffic.
      - 262.0 to 1,680.0
-     - 37.20
+     - 37.26
      - 14.41
-     - 51.61
-     - 32.1%
-     - 29.6%
+     - 51.67
+     - 32.2%
+     - 30.0%
    * - sustained
      - Every pair port and the import port offer a transfer each cycle, with slots spread uniformly, and drains stream with ``drain_ready`` high. The block retires 0.76 updates per bank per cycle.
      - 403.8 to 1,821.8
-     - 115.91
+     - 115.85
      - 56.60
-     - 172.51
+     - 172.45
      - 100%
      - 100%
 
@@ -374,12 +374,12 @@ Static IR drop
 The sign-off ir check solves the static drop of each rail on the routed grid at
 the power of the sustained workload, taken at the 0.70 V typical supply, with the
 strap pieces under the bump pads as the only sources. The check was run on the
-layout of the Power table in the first whole sign-off run of revision 1.3, where it
-took 176 mW in all.
+layout of the Power table in the recorded whole sign-off run of revision 1.3 (commit
+404566b), where it took 176.3 mW in all.
 The drop is linear in the load, so the figures at 1.25 times that load are scaled
 from it.
 
-.. list-table:: Static IR drop, sign-off ir check of the first whole run of revision 1.3
+.. list-table:: Static IR drop, sign-off ir check of the recorded run of revision 1.3 (commit 404566b)
    :header-rows: 1
 
    * - rail
@@ -388,10 +388,10 @@ from it.
      - limit at 1.25 times sustained
      - share of that limit
    * - VDD
-     - 11.7 mV (1.67%)
-     - 14.6 mV (2.09%)
+     - 11.4 mV (1.63%)
+     - 14.3 mV (2.04%)
      - 3%
-     - 70%
+     - 68%
    * - VSS
      - 9.64 mV (1.38%)
      - 12.1 mV (1.72%)
@@ -401,8 +401,8 @@ from it.
 The worst point of VDD is at (176.5, 34.3) um, at the clock buffer of a macro of
 bank 3, and that of VSS at (66.8, 67.5) um. The specification's limit of 3% per rail at
 1.25 times the sustained power holds for the whole supply path, and the drops of the
-levels add. The block takes 70% of it on VDD and 57% on VSS, so the bumps, the package
-and the levels above must keep their own drop at that load within 0.91% (6.4 mV) on VDD
+levels add. The block takes 68% of it on VDD and 57% on VSS, so the bumps, the package
+and the levels above must keep their own drop at that load within 0.96% (6.7 mV) on VDD
 and 1.28% (9.0 mV) on VSS.
 
 Estimates

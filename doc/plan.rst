@@ -217,6 +217,14 @@ front of its gate or leaf buffer, but only within 28 ps of the mean (32 ps in a
 second pass), and steps the Vt of the leaf cells of branches more than 22 ps from
 the mean (run record "Port skew: the clock tree at the port registers").
 
+Each macro has a clock buffer of its own beside its pins, which the clock tree stage
+hangs on the tree net that runs about 60 ps ahead of the macro's channel registers. A
+buffer whose source driver lies more than 60 um away would load that trunk with the
+whole long wire, so after the routed repair it takes a repeater of its own beside the
+driver, on the driver's input net; the input paths' hold buffers are then rebuilt and
+setup and hold repaired once (``flow/branches.tcl``; run record "Revision 1.3: fabric
+reset faults, a new layout with spare cells", section Second layout).
+
 All registers but those of the reset synchronizers have a synchronous reset or
 none, because the scan flip-flops have no asynchronous reset. The handshake
 outputs ``pairN_ready``, ``import_ready`` and ``drain_valid`` are ANDed with the

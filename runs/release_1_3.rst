@@ -137,6 +137,65 @@ this stage had a session of the routed repair left over from a stopped try runni
 beside it and writing to the same folder, so it was repeated alone, with the same
 outcome.
 
+A fourth try made the same move inside the clock tree stage, but gave each of the four
+far branches a repeater beside its source's driver on that driver's input net, so that
+the repeater is a sibling of the driver and sees about the same arrival. At the end of
+the tree stage the macros stood 51 to 75 ps ahead of their registers, and the far one of
+bank 4 lane 2 26.6 ps ahead. On the routed layout every register lay within -15.2 and
++34.4 ps of the mean at SS, with setup at -127.4 ps (TNS -1,908 ps) before the routed
+repair, against -92.2 ps (TNS -2,769 ps) in the first layout. The routed repair's first
+round rerouted 3,287 nets and closed with no marker, but its second round (338 nets
+after the limit repair) left 1,067 markers. Routing once more from the router's own
+wires left 118, and routing every signal wire anew from the global routes, clock wires
+kept, left 63 and then about 70: nearly all on M6 over the macro pair of bank 2 lanes 2
+and 3 and bank 3 lanes 0 and 1 (x = 158 to 175 um, y = 10 to 55 um), the only
+horizontal layer over the macros, as in the third try. The run was stopped and the
+change was not committed. The placement is that of the first layout in every try, so
+the crowding over that pair comes from where the routed repair puts its cells, which
+any change to the clock tree moves; the first layout's routed repair happened to
+close there.
+
+Second layout: long macro branches on the routed database
+---------------------------------------------------------
+
+The move is therefore made after the routed repair, on the routed database of the first
+layout, by a stage of its own between the routed repair and the final stage
+(``flow/branches.tcl``, commit 404566b). Each macro clock buffer whose source driver
+lies more than 60 um away takes a repeater (the macro buffer's cell) beside that driver,
+on the driver's input net, and only the clock nets concerned are routed again:
+
+.. code-block:: text
+
+   branches: gen_bank\[1\].u_bank.gen_lane\[2\].u_sram.u_macro_clock_buffer branch of 76.4 um starts at a repeater beside clkbuf_6_5__f_clk_core, on clknet_5_3_0_clk_core
+   branches: gen_bank\[4\].u_bank.gen_lane\[1\].u_sram.u_macro_clock_buffer branch of 62.3 um starts at a repeater beside clkbuf_6_7_0_clk_core, on clknet_5_3_0_clk_core
+   branches: gen_bank\[4\].u_bank.gen_lane\[2\].u_sram.u_macro_clock_buffer branch of 163.5 um starts at a repeater beside clkbuf_6_3__f_clk_core, on clknet_5_1__f_clk_core
+   branches: gen_bank\[4\].u_bank.gen_lane\[3\].u_sram.u_macro_clock_buffer branch of 96.9 um starts at a repeater beside clkbuf_6_7_0_clk_core, on clknet_5_3_0_clk_core
+   branches: 9 nets routed again
+   route: 0 markers left
+   branches: after the move, worst setup slack -46.89 ps, hold 7.98 ps
+   branches: 406 hold buffers on input paths short of setup
+   branches: 762 nets routed again
+   route: 0 markers left
+   branches: after the repair, worst setup slack 4.23 ps, hold 10.21 ps
+   branches: clock trim swapped 11 cells; worst setup 4.23 -> 4.23 ps, hold 10.21 -> 10.21 ps
+
+After the move, 70 endpoints missed setup, 62 of them ``u_import.entry_data`` registers
+behind the trunk that had been late. Their capture clock came about 60 ps earlier, and
+their input paths still held the hold buffers sized for the late clock (eight in series
+on ``import_data[126]``). As in the routed repair, the hold buffers on input paths short
+of setup were taken out and put back from SLVT buffers alone, and setup and hold were
+repaired once. Branches whose registers all lay more than 30 ps from the mean then
+stepped the Vt of their leaf cells (11 cells), at no cost in setup or hold.
+
+The final stage re-extracts the layout: setup +5.94 ps, hold +10.21 ps, TNS 0, no slew,
+load or fanout violation, final DEF sha256 99044f28. The clock arrival at SS of every
+``clk_core`` register (30,778, macros left out), read from the flow's database and
+parasitics of the stage, lay within -17.1 and +29.7 ps of the mean (390.8 ps), against
+up to +78 ps after it in the first layout. The macros' clock pins, read the same way on the final
+database and parasitics, see their clock at 318.7 to 370.3 ps, so each is still clocked
+ahead of the mean of the registers; the latest is bank 4 lane 2, whose branch of 164 um
+now starts at its own repeater.
+
 Sign-off figures of the first layout
 ------------------------------------
 
@@ -175,6 +234,64 @@ the typical-only macro view and are estimates where they involve the macros. The
 rows were not committed to ``runs/signoff.csv``, which still holds the record of 1.0,
 because the run did not pass.
 
+Sign-off of the second layout
+-----------------------------
+
+``make THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record signoff`` in the development
+checkout at commit 404566b took 8,708 s, the sign-off command 7,521 s at four jobs. The
+stages up to the routed repair were copied from the build folder of the fresh clone of
+commit e531f78 that ``.ci/run`` had built (the same inputs, so ``make`` kept them), and
+``make final`` had built the new stage and the final stage just before:
+
+.. code-block:: text
+
+   PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, grid 7/7, equiv 6/6,
+         crossings 17/17, lvs 7/7, placement 4/4, macros 7/7, bench 16/16,
+         coverage 3/3, rtl 6/6, power 4/4, electrical 19/19, parasitics 3/3,
+         slack 63/63, corners 14/14, ir 2/2, routing 6/6, gatesim 24/24, drc 3/3,
+         mutants 2/2, exceptions 3/3, constrained 26/26, clocks 24/24, sdc 30/30,
+         goals 2/2
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=89676 cell_area_um2=20820 power_mw=176.28 setup_slack_ns=0.011209
+            hold_slack_ns=0.010201 timed_endpoints=2.9602e+05
+   SIGNOFF PASS facc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew now holds at every corner and in every mode:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk_core: 0.028919 ns (at most 0.03545), gen_bank[4].u_bank.bist_wdata_q[62]$_DFFE_PP_/CLK at 0.3888, mean 0.3599; 0 of 30777 port registers over
+   port_skew/func/TT/clk_core: 0.024495 ns (at most 0.03545), gen_bank[2].u_bank.force_lane_scale[8]$_DFF_P_/CLK at 0.2963, mean 0.2719; 0 of 30777 port registers over
+   port_skew/func/FF/clk_core: 0.024619 ns (at most 0.03545), gen_bank[4].u_bank.bist_wdata_q[10]$_DFFE_PP_/CLK at 0.2471, mean 0.2225; 0 of 30777 port registers over
+   slew/func/TT: 42.347 ps (at most 60), gen_bank[1].u_bank.u_rmw.sum[198]$_DFFE_PP_/CLK; 0 of 30945 pins over
+
+Setup slack was +11.2 ps at SS (``drain_ready`` to ``u_drain.busy``), +90.8 ps at TT
+and +131.4 ps at FF; hold +27.8 ps at SS and +10.2 ps at FF. IR drop was 1.63% on VDD
+(11.4 mV, at the macro clock buffer of bank 3 lane 0) and 1.38% on VSS (limit 2.4%).
+Coverage was 99.8% of lines and of branches; mutants 96.7% of all and 95.0% of control
+by the design's own bench alone (the figures that bind at a release), the survivor 108
+as in the earlier releases (design plan, section Mutants left alive). Every bench run passed on RTL and on the synthesized and
+final netlists, the new ``reset_fabric`` tests and MBIST with its macro fault among
+them. The own checks and the equivalence proof beside it passed on the same final
+netlist:
+
+.. code-block:: text
+
+   SLVT share: PASS 9.71% of 114049 cells (11078 SLVT, limit 35%)
+   clock gating: PASS 95.62% of 31077 flops behind a clock gate (29715, limit 92%)
+   scan shift: PASS 32 chains, 30941 flops, 2915 shifted bits arrived after their chain's length (165 to 993), and again after a capture edge
+   reset X: PASS on RTL and on build/facc/final/facc.v
+   power idle share: PASS 8.8%; power quarter share: PASS 32.2%
+   equivalence: PASS
+
+The views of the same layout give 10.12, 37.26 and 115.85 mW of standard-cell power at
+TT idle, at quarter load and sustained (8.7% and 32.2%), and the timing models agree
+with the routed design within 2.5 ps on 69 arcs (``make model-check``). A fresh clone of
+commit 404566b with an empty build folder rebuilt every stage from the RTL with
+``make THREADS=8 final views macro-lib`` in about 35 minutes (06:34 to 07:09 UTC, beside
+the start of the run above) and gave the same final DEF
+(sha256 99044f28).
+
 Before and after
 ----------------
 
@@ -184,31 +301,36 @@ Before and after
    * - figure
      - 1.2 (sign-off, recorded)
      - 1.3 first layout (sign-off)
+     - 1.3 second layout (sign-off, recorded)
    * - setup WNS at SS
      - +2.2 ps
      - +2.0 ps
+     - +11.2 ps
    * - hold at FF
      - +5.7 ps
+     - +10.2 ps
      - +10.2 ps
    * - port skew at SS
      - +27.7 ps
      - +73.3 ps (limit 35.45), FAIL
+     - +28.9 ps
    * - spare groups
      - 134
+     - 132
      - 132
    * - standard-cell power, sustained (TT)
      - 114.74 mW
      - 115.91 mW
+     - 115.85 mW
    * - IR drop, VDD
      - 1.42%
      - 1.67%
+     - 1.63%
 
-Not done
---------
+Release bars
+------------
 
-1.3 is not signed off. The port skew of the first layout stands, and a fix that keeps
-the long macro branches off the trunks without crowding the channel at x = 150 to
-172 um is the next work: the repeaters could stand nearer the macros, or the four macros
-could take a source in their own bank columns with the offset made up by a delay buffer.
-No run was made with the release bars. ``.ci/run`` on a fresh clone of commit e531f78
-passed its 7 steps in 1,959 s and rebuilt the first layout (final DEF sha256 f7449edb).
+``make THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release signoff`` in the fresh clone of
+commit 404566b, brought up to the commit that holds the record's rows (documents alone,
+so ``make`` kept every stage), started at 09:03 UTC. Its outcome is not recorded here
+yet.

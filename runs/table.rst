@@ -575,3 +575,33 @@ are ``make place`` on the committed flow.
      - not converged
      -
      - :doc:`release_1_3`
+   * - revision 1.3, sibling repeaters for far macro branches in the clock tree stage (not committed)
+     - 5
+     - routed repair stopped: 1,067 markers after its second round, 63 to 70 after routing every signal wire anew, on M6 over the bank 2 and 3 macro pair
+     - -127.4 at routing, before the routed repair
+     - -1,908 at routing
+     - +5.1 at routing
+     -
+     - not converged
+     -
+     - :doc:`release_1_3`
+   * - revision 1.3, second layout (commit 404566b): far macro branches moved after the routed repair, then final
+     - 5
+     - final
+     - +5.94 (SS, func); -46.9 after the move, +4.23 after its repair
+     - 0
+     - +10.21 (FF)
+     -
+     - 0
+     - 26,582
+     - :doc:`release_1_3`
+   * - revision 1.3, second layout (commit 404566b), whole sign-off run (development checkout), recorded
+     - 5
+     - sign-off: SIGNOFF PASS, 28 passed; port skew +28.9 ps at SS (limit 35.45)
+     - +11.2 (sign-off)
+     - 0
+     - +10.2 (FF)
+     -
+     - 0
+     - 20,820 (cell area)
+     - :doc:`release_1_3`

@@ -16,7 +16,7 @@ The picture shows the floorplan and placement of the final layout of revision 1.
 without wires: the 20 macros in five bank columns along the south half, the bank
 channels between the macro pairs, and the north band of port, drain, AHB and control
 logic under the 1,230 north pins. It was drawn by `make picture` from the final DEF of
-commit 2ac54db (sha256 f7449edb). `doc/images/facc_spares.png` (`make picture-spares`)
+commit 404566b (sha256 99044f28). `doc/images/facc_spares.png` (`make picture-spares`)
 outlines the 132 spare groups of the same layout.
 
 ## Releases
@@ -26,7 +26,7 @@ outlines the 132 spare groups of the same layout.
 | 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone; again with the release bars in `make signoff` of both levels at commit d9b819b |
 | 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone of 485cb00, and with the release bars in `make signoff` of both levels in a fresh clone of d9b819b |
 | 1.2 (ECO 2) | 134 groups of spare cells in the 1.1 layout, for later fixes in metal alone; no logic change | commit becbaa2 | SIGNOFF PASS in a recorded run; not run with the release bars, and replaced by 1.3 |
-| 1.3 | two mends of the fabric reset (the scales that a configuration copy carries after a fabric reset, and the AHB outputs from the assertion of the reset), laid out by a new run of the whole flow with the changes of 1.1 in the RTL and 132 groups of spare cells | commit 2ac54db | not signed off: its first whole run gave SIGNOFF FAIL on port skew alone, 27 checks passed |
+| 1.3 | two mends of the fabric reset (the scales that a configuration copy carries after a fabric reset, and the AHB outputs from the assertion of the reset), laid out by a new run of the whole flow with the changes of 1.1 in the RTL, 132 groups of spare cells and a stage that moves long macro clock branches off the trunks | commit 404566b | SIGNOFF PASS in a recorded run (28 passed); the run with the release bars is described below |
 
 No release is tagged in the repository; each is named by its commit. Releases 1.1
 and 1.2 were ECOs on the 1.0 layout. Their patches and scripts stay in the tree outside
@@ -46,39 +46,44 @@ cells are placed by a stage of the flow between the clock tree and routing, by t
 of 1.2 (design plan, section Spare cells), and the spare inventory is among the views.
 The run record is `runs/release_1_3.rst`.
 
-**Release 1.3, not signed off.** Its figures come from commit 2ac54db (final DEF sha256
-f7449edb). Later commits change only documents and a clock tree change that was taken
-back, and `.ci/run` on a fresh clone of commit e531f78 rebuilt the same final DEF.
-`make signoff SIGNOFF_ARGS=--record`, run in the development checkout on that
-layout, took 8,025 s and gave `SIGNOFF FAIL facc (not signed off): 27 passed; failed:
-clocks`: 458 of 30,777 port registers were clocked more than 35.45 ps after the mean at
-SS, up to 73.3 ps, in `func` and `scan_capture` at every corner. They hang behind one
-trunk of the clock tree that the tree stage also gave a macro 164 um away, a wire that
-slowed the whole trunk once routed. Every other check passed, among them slack, bench and
-gate simulation (MBIST and the new tests on the final netlist), equivalence, LVS, DRC
-and IR drop, and so did every own check and the equivalence proof. A try that gave the
-far macros repeaters met the skew window on the routed layout, but its routed repair did
-not converge and it was taken back (`runs/release_1_3.rst`). The run's rows are not in
-`runs/signoff.csv`, which keeps the record of 1.0, and the miss stands in
-`signoff/pending`.
+A stage between the routed repair and the final stage moves the clock branch of each
+macro whose source on the tree lies more than 60 um away onto a repeater of its own
+beside that source, and repairs setup and hold after the move (design plan, section
+Clocking). The first layout of 1.3 lacked it: a macro branch of 164 um hung on a trunk
+slowed 458 registers up to 73.3 ps past the mean, and its whole run failed on port skew
+alone (commit 2ac54db, final DEF sha256 f7449edb).
 
-| target | required | measured, 1.3 first layout | source |
+**Release 1.3, signed off.** Its figures come from commit 404566b (final DEF sha256
+99044f28). `make THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record signoff`, run in the
+development checkout on that layout, took 8,708 s and gave `SIGNOFF PASS facc: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; its figures
+are the rows of `runs/signoff.csv`. Every own check and the equivalence proof passed
+beside it on the same final netlist. A fresh clone of 404566b rebuilt the same final
+DEF from the RTL. A run with the release bars, in that clone
+brought up to the commit of the record, started after the recorded run and had not
+finished at this commit.
+
+| target | required | measured, 1.3 | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +2.0 ps at SS, TNS 0; hold +10.2 ps at FF | sign-off slack |
-| clock tree and port skew | port registers within 5% of the period of the mean at every corner | **missed**: 458 registers over, up to 73.3 ps after the mean at SS (limit 35.45 ps); clock slew 42.3 ps at TT (limit 60) | sign-off clocks (18 of 24) |
+| core clock at SS, 0.63 V, 100 C | 709 ps | 63 of 63 slack items; setup WNS +11.2 ps at SS (`drain_ready` to `u_drain.busy`), TNS 0; hold +27.8 ps at SS, +10.2 ps at FF | sign-off slack |
+| clock tree and port skew | port registers within 5% of the period of the mean at every corner | every port register within 28.9 ps after the mean at SS, 24.5 ps at TT, 24.6 ps at FF (limit 35.45 ps), in func and scan_capture; clock slew 42.3 ps at TT (limit 60) | sign-off clocks (24 of 24) |
+| electrical limits | slew at most 320 ps | met at every corner (19 of 19), worst 284.9 ps at SS | sign-off electrical |
 | sustained throughput | at least 0.65 updates per bank per cycle | 0.737 | sign-off bench |
-| SLVT share | at most 35% of cells | 9.73% (11,099 of 114,043) | `make checks` |
+| SLVT share | at most 35% of cells | 9.71% (11,078 of 114,049) | `make checks` |
 | flops behind clock gates | at least 92% | 95.62% (29,715 of 31,077; the 132 spare flops count as ungated) | `make checks` |
-| idle power | at most 15% of full load | 8.7% (10.06 of 115.91 mW, TT, final SPEF); 8.8% by the check's own extraction | `make views`, `make checks` |
-| quarter-load power | at most 40% of full load | 32.1% (37.20 of 115.91 mW); 32.2% by the check's own extraction | `make views`, `make checks` |
-| static IR drop per rail | at most 2.4% at the sustained workload | 1.67% on VDD, 1.38% on VSS (estimates, macro model) | sign-off ir |
+| idle power | at most 15% of full load | 8.7% (10.12 of 115.85 mW, TT, final SPEF); 8.8% by the check's own extraction | `make views`, `make checks` |
+| quarter-load power | at most 40% of full load | 32.2% (37.26 of 115.85 mW); 32.2% by the check's own extraction | `make views`, `make checks` |
+| static IR drop per rail | at most 2.4% at the sustained workload | 1.63% on VDD (11.4 mV), 1.38% on VSS (9.64 mV) at 176.3 mW (estimates, macro model) | sign-off ir |
 | scan | shift through every chain | 32 chains, 30,941 flops, 2,915 shifted bits correct; the 132 spare flops, on no chain, exempted by name | `make checks` |
 | no unknown control output after reset | none | none, on RTL and the final netlist | `make checks` |
 | MBIST | passes in simulation on the final netlist | passes, with the macro fault found | sign-off gatesim |
 | routing, DRC, LVS | no violation | 0 router markers; sign-off routing, DRC (84 of 420 windows) and LVS pass | sign-off routing, drc, lvs |
 | equivalence | final netlist equal to synthesis and RTL | equal | sign-off equiv and rtl, `make equivalence` |
-| coverage, mutants | as the specification's limits require | 99.8% lines and branches; mutants pass, survivor 108 (equivalent) | sign-off coverage and mutants |
+| coverage, mutants | as the specification's limits require | 99.8% lines and branches; mutants 96.7% of all and 95.0% of control by the design's own bench alone, survivor 108 (equivalent, see the plan) | sign-off coverage and mutants |
 | spare clock reach | each spare flop and clock gate within 10 um of an ungated or root-level net of a clock that drives registers or gates | 264 of 264 | `make final` |
+
+The macro view is typical only, so macro paths, macro power, total power and IR drop
+are estimates.
 
 ## Release 1.2 (ECO 2)
 
@@ -267,11 +272,14 @@ Closed:
   after a core reset, the -2^63 exception, the first transfer after a fabric reset, slower
   clocks, same-cycle transfers for the range flag, `test_bist_start` widths, no wait state
   at unused addresses, ERROR at any address, and the order of one source's updates).
+- Port skew: the stage `flow/branches.tcl` moves the four long macro clock branches off
+  their trunks on the routed database; the recorded whole run of commit 404566b passed
+  (port registers within 28.9 ps after the mean at SS), and `signoff/pending` is empty.
 
 Open:
 
-- Sign-off: the port skew of the first layout (above). A fix is the next work
-  (`runs/release_1_3.rst`, section Not done). No run with the release bars has been made.
+- The run with the release bars (the fresh clone of 404566b with the committed record)
+  had not finished at this commit.
 - Weaknesses: no bench run opens the ports after a fabric reset followed by a core reset
   with no scale write, and none looks for a glitch at the fabric reset's release (design
   review rows T4 and T5); the `reset_fabric` run's older sweep releases the reset from a
@@ -399,7 +407,7 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | command | result |
 |---|---|
 | `make check` | the landing checks: function (bench, coverage, mutants), the flow at full size through detailed routing, the early constraint check, the routed layout's checks, equivalence and the floorplan rules. This is the test command that CI runs. |
-| `make synth`, `make place`, `make cts`, `make spares`, `make route`, `make final` | the flow's stages, each saving its database under `build/facc/` |
+| `make synth`, `make place`, `make cts`, `make spares`, `make route`, `make eco`, `make branches`, `make final` | the flow's stages, each saving its database under `build/facc/`: `eco` is the timing repair on the routed wires, `branches` moves long macro clock branches off the trunks and repairs after the move |
 | `make views` | the hand-off views in `build/facc/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, the pin order, the scan chains, the spare inventory, and the power reports of the idle, quarter and sustained runs with their activity |
 | `make model-check` | the Liberty models' setup and clock-to-output figures against the routed design at each corner |
 | `make picture`, `make picture-spares` | the layout picture, and the same with the spare groups outlined |
@@ -409,8 +417,9 @@ Verilator and the `signoff` command, which is the project's sign-off.
 home folder, passed all 7 of its steps in 1,959 s (33 minutes): placement 45 s, the flow
 814 s, then the release's layout checks (1,100 s), the equivalence proof and the
 floorplan rules beside each other, with the function checks (891 s) and the early check
-(1,069 s) beside the flow. Its final DEF was that of the sign-off run above (sha256
-f7449edb).
+(1,069 s) beside the flow. Its final DEF was that of the first 1.3 layout (sha256
+f7449edb); the flow has had the branch stage since (commit 404566b), which took under
+2 minutes of the fresh-clone build of that commit.
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
 are then committed. `make signoff SIGNOFF_ARGS=--release` applies
