@@ -331,6 +331,23 @@ Release bars
 ------------
 
 ``make THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release signoff`` in the fresh clone of
-commit 404566b, brought up to the commit that holds the record's rows (documents alone,
-so ``make`` kept every stage), started at 09:03 UTC. Its outcome is not recorded here
-yet.
+commit 404566b, brought up to commit f06d694 that holds the record's rows (documents
+alone, so ``make`` kept every stage), ran from 09:02 to 10:53 UTC (6,616 s):
+
+.. code-block:: text
+
+   PASS  placement 4/4, size 2/2, structure 7/7, design 14/14, grid 7/7, crossings 17/17,
+         equiv 6/6, lvs 7/7, bench 16/16, rtl 6/6, macros 7/7, parasitics 3/3,
+         electrical 19/19, slack 63/63, corners 14/14, coverage 3/3, power 4/4,
+         routing 6/6, ir 2/2, gatesim 24/24, drc 3/3, mutants 2/2, exceptions 3/3,
+         clocks 24/24, constrained 26/26, sdc 30/30, goals 2/2, record 19/19
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF PASS facc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check found the run's figures equal to the committed rows (19 of 19 items),
+and the final DEF was the same (sha256 99044f28). The clone stood outside the project's
+folder, so the lock check had nothing to compare there; in the recorded run it passed
+(2 of 2), and ``signoff lock`` in the development checkout afterwards gave ``LOCK PASS``
+(0 of 4 locked files missing or changed). The own checks and the equivalence proof
+beside it passed again with the same figures (SLVT 9.71%, clock gating 95.62%, 32 scan
+chains, reset X, power idle 8.8% and quarter 32.2%, equivalence).

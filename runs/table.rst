@@ -605,3 +605,13 @@ are ``make place`` on the committed flow.
      - 0
      - 20,820 (cell area)
      - :doc:`release_1_3`
+   * - revision 1.3, second layout (commit 404566b), whole sign-off run with the release bars (fresh clone)
+     - 5
+     - sign-off: SIGNOFF PASS, 28 passed; record 19 of 19 equal
+     - +11.2 (sign-off)
+     - 0
+     - +10.2 (FF)
+     -
+     - 0
+     - 20,820 (cell area)
+     - :doc:`release_1_3`

@@ -26,7 +26,7 @@ outlines the 132 spare groups of the same layout.
 | 1.0 | the block as specified | commit 12ce57e | SIGNOFF PASS, recorded and with the release bars, each in a fresh clone; again with the release bars in `make signoff` of both levels at commit d9b819b |
 | 1.1 (ECO 1) | `STATUS.RANGE_ANY`, `STATUS.DROP_ANY` and version 2 in `ID`, as a functional ECO on the 1.0 layout | commit 485cb00 | SIGNOFF PASS in a recorded run from a fresh clone of 485cb00, and with the release bars in `make signoff` of both levels in a fresh clone of d9b819b |
 | 1.2 (ECO 2) | 134 groups of spare cells in the 1.1 layout, for later fixes in metal alone; no logic change | commit becbaa2 | SIGNOFF PASS in a recorded run; not run with the release bars, and replaced by 1.3 |
-| 1.3 | two mends of the fabric reset (the scales that a configuration copy carries after a fabric reset, and the AHB outputs from the assertion of the reset), laid out by a new run of the whole flow with the changes of 1.1 in the RTL, 132 groups of spare cells and a stage that moves long macro clock branches off the trunks | commit 404566b | SIGNOFF PASS in a recorded run (28 passed); the run with the release bars is described below |
+| 1.3 | two mends of the fabric reset (the scales that a configuration copy carries after a fabric reset, and the AHB outputs from the assertion of the reset), laid out by a new run of the whole flow with the changes of 1.1 in the RTL, 132 groups of spare cells and a stage that moves long macro clock branches off the trunks | commit 404566b | SIGNOFF PASS in a recorded run in the development checkout, and with the release bars in a fresh clone (28 passed each) |
 
 No release is tagged in the repository; each is named by its commit. Releases 1.1
 and 1.2 were ECOs on the 1.0 layout. Their patches and scripts stay in the tree outside
@@ -59,9 +59,11 @@ development checkout on that layout, took 8,708 s and gave `SIGNOFF PASS facc: 2
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; its figures
 are the rows of `runs/signoff.csv`. Every own check and the equivalence proof passed
 beside it on the same final netlist. A fresh clone of 404566b rebuilt the same final
-DEF from the RTL. A run with the release bars, in that clone
-brought up to the commit of the record, started after the recorded run and had not
-finished at this commit.
+DEF from the RTL, and `make signoff SIGNOFF_ARGS=--release` there, brought up to the
+commit of the record (f06d694), gave `SIGNOFF PASS facc: 28 passed` in 6,616 s, its
+figures equal to the record (19 of 19). Its lock check had nothing to compare, since the
+clone stood outside the project's folder; the recorded run's lock check passed, and so
+did `signoff lock` in the development checkout.
 
 | target | required | measured, 1.3 | source |
 |---|---|---|---|
@@ -278,8 +280,9 @@ Closed:
 
 Open:
 
-- The run with the release bars (the fresh clone of 404566b with the committed record)
-  had not finished at this commit.
+- `.ci/run` was last rehearsed on a fresh clone of commit e531f78, before the branch
+  stage; the fresh-clone build and release run of 404566b cover the flow, not `.ci/run`
+  itself.
 - Weaknesses: no bench run opens the ports after a fabric reset followed by a core reset
   with no scale write, and none looks for a glitch at the fabric reset's release (design
   review rows T4 and T5); the `reset_fabric` run's older sweep releases the reset from a
