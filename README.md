@@ -280,9 +280,6 @@ Closed:
 
 Open:
 
-- `.ci/run` was last rehearsed on a fresh clone of commit e531f78, before the branch
-  stage; the fresh-clone build and release run of 404566b cover the flow, not `.ci/run`
-  itself.
 - Weaknesses: no bench run opens the ports after a fabric reset followed by a core reset
   with no scale write, and none looks for a glitch at the fabric reset's release (design
   review rows T4 and T5); the `reset_fabric` run's older sweep releases the reset from a
@@ -416,13 +413,12 @@ Verilator and the `signoff` command, which is the project's sign-off.
 | `make picture`, `make picture-spares` | the layout picture, and the same with the spare groups outlined |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole `signoff run` of `signoff/facc.toml` with the project's own checks and equivalence proof on its final netlist |
 
-`.ci/run` on a fresh clone of commit e531f78, with an empty build folder and an empty
-home folder, passed all 7 of its steps in 1,959 s (33 minutes): placement 45 s, the flow
-814 s, then the release's layout checks (1,100 s), the equivalence proof and the
-floorplan rules beside each other, with the function checks (891 s) and the early check
-(1,069 s) beside the flow. Its final DEF was that of the first 1.3 layout (sha256
-f7449edb); the flow has had the branch stage since (commit 404566b), which took under
-2 minutes of the fresh-clone build of that commit.
+`.ci/run` on a fresh clone of commit 2ac3f99, with an empty build folder and an empty
+home folder, passed all 7 of its steps in 1,688 s (28 minutes): placement 40 s, the flow
+702 s with the branch stage, then the release's layout checks (946 s), the equivalence
+proof and the floorplan rules beside each other, with the function checks (727 s) and
+the early check (843 s) beside the flow. Its final DEF was that of the signed-off layout
+(sha256 99044f28).
 
 `make signoff SIGNOFF_ARGS=--record` writes the runs' rows of `runs/signoff.csv`, which
 are then committed. `make signoff SIGNOFF_ARGS=--release` applies
