@@ -79,7 +79,10 @@ of ``rst_fabric_n`` (interface specification, sections Configuration and AHB-Lit
 slave). The ports, pins and pin order are those of 1.0. The two AHB outputs
 follow ``rst_fabric_n`` through the fabric reset synchronizer, as the ready and valid
 outputs follow ``rst_core_n``. Software that restores the block after a fabric reset
-alone writes ``CTRL.PORT_EN``, and a scale only if it means to change it.
+alone writes both scales back with the values that the core holds, then
+``CTRL.PORT_EN``, so that a later core reset alone gets them back. Writing a scale
+with the value that the core already holds changes nothing in the core and is safe
+while sums are held.
 
 Spare cells
 ~~~~~~~~~~~
